@@ -1,0 +1,837 @@
+Plover-ECU specification
+========================
+
+Plover-ECU is the edge-convolution and max-pool tile of a point-cloud NPU. It
+computes one edge-convolution layer over a block of 512 points, each with a
+64-channel INT8 feature and a list of 16 neighbors from the k-NN engine. The
+tile is built in ASAP7 for a core clock of 1.06 GHz (943 ps) and holds about
+127,000 placed cells and 19 SRAM macros.
+
+Four identical clusters (``plover_cluster``, placed as ``u_cluster_0`` to
+``u_cluster_3``) do the arithmetic, and cluster k owns global points 128k to
+128k + 127. They run in lockstep on one weight broadcast from the top
+(``plover_tile``), which also holds the neighbor list, the gather path between
+the clusters, the streams and the register ring. The ports, registers, ring
+packets, refusal rules and the outcome of conflicting requests are given in
+the Plover-ECU interface manual, called the interface manual below, and are
+not repeated here.
+
+Function
+--------
+
+For centroid i with feature x_i and neighbors j = 0 to 15, output channel o
+(0 to 63) of the layer is::
+
+    y_i[o]  = requant(C_i[o] + max_j D_ij[o])
+    C_i[o]  = sum_c Wc[o][c] * x_i[c]
+    D_ij[o] = sum_c Wd[o][c] * (x_j[c] - x_i[c])
+
+where c runs over the 64 input channels. The layer is a shared 128-to-64
+weight matrix applied to the edge feature (x_i, x_j - x_i). Its first 64
+columns are the centroid half Wc and its last 64 the difference half Wd.
+
+The centroid term does not depend on j, and adding the same value to every
+candidate does not change which one is largest. Because the sums are exact
+(see Arithmetic), max_j (C + D_j) = C + max_j D_j holds bit for bit. The tile therefore
+computes C once per point and D once per neighbor, which shortens a pass from
+16 x 128 to 64 + 16 x 64 cycles. Requantization and ReLU follow the maximum,
+as in the layer definition.
+
+Arithmetic
+----------
+
+Every product and sum is exact. The lanes accumulate in 32-bit registers, and
+the bounds below show that no value comes near that width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - value
+     - range
+     - signed width
+   * - feature x, weight W
+     - -128 to 127
+     - 8 (INT8)
+   * - difference x_j - x_i
+     - -255 to 255
+     - 9 (INT9)
+   * - product, INT8 x INT9
+     - -32,640 to 32,640
+     - 17
+   * - centroid sum C
+     - -1,040,384 to 1,048,576 (\|C\| <= 2^20)
+     - 22
+   * - difference sum D
+     - \|D\| <= 2,088,960 < 2^21
+     - 22
+   * - v = C + max D
+     - \|v\| <= 3,137,536 < 2^22
+     - 23
+   * - v x M
+     - below 2^38 in magnitude
+     - 40
+
+C reaches +2^20 exactly when all 64 features and weights are -128, so a
+register for C must hold 22 signed bits, not 21. The centroid term uses the
+same INT8 x INT9 multiplier as the difference term, with x_i sign-extended.
+
+The requantizer applies one multiplier M (16 bits, unsigned) and one shift S
+(1 to 31) to the whole layer::
+
+    requant(v) = min(127, max(0, (v * M + 2^(S-1)) >>> S))
+
+M is zero-extended to a signed 17-bit operand and multiplied by the signed
+23-bit v to give a signed 40-bit product. The rounding add, the arithmetic
+shift and both clamps work on the full 40-bit value. Ties therefore round
+towards plus infinity, and the result is an unsigned byte from 0 to 127,
+which is also a valid INT8 input for the next layer. The reference model uses
+64-bit integers.
+
+The product must not be formed in 32 bits. With M = 20,800 it wraps for any v
+above 103,244, well inside the range of v, as the case below shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - exact (40 bits)
+     - INT32
+   * - v x M, v = 200,000, M = 20,800
+     - 4,160,000,000
+     - -134,967,296
+   * - add 2^24 and shift by S = 25
+     - 124
+     - -4
+   * - clamp to 0 to 127
+     - 124
+     - 0
+
+In SystemVerilog, a product of a signed v and an unsigned M is evaluated as
+unsigned, which turns a negative v into a large positive value that clamps
+to 127 instead of 0. M must be extended and cast to signed before the
+multiply.
+
+Units
+-----
+
+.. list-table:: Cluster
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - function
+   * - feature bank
+     - four 256x128 SRAMs in two halves (ping-pong between layers)
+   * - bank controller
+     - serves the bank port from the spine and the cluster's own result
+       writes
+   * - gather FIFO
+     - four gathered words, freed entries returned as credits
+   * - edge former
+     - holds the centroid's four words and broadcasts x_i[c] or
+       x_j[c] - x_i[c] to the lanes
+   * - MAC array
+     - 32 lanes, each an INT8 x INT9 multiplier, a product register and a
+       32-bit accumulator
+   * - max-reduce
+     - in each lane, the saved C and the running maximum of D
+   * - requantizer
+     - one serial unit, one output a cycle, four result words a point
+   * - memory BIST
+     - one March C- engine for the four SRAMs, one comparator per SRAM
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - function
+   * - stream input
+     - ``in_axis_`` beats to the feature banks or the weight SRAMs by
+       ``tdest``
+   * - neighbor loader
+     - ``nbr_`` words into the neighbor-list SRAM
+   * - sequencer
+     - the lockstep schedule, the weight SRAM address and the schedule flags
+       (``wt_ctrl``)
+   * - weight SRAMs
+     - two 256x128, read together as one 256-bit broadcast
+   * - gather dispatcher
+     - one per cluster, issues the cluster's feature reads within its credits
+   * - gather crossbar
+     - 4x4, 128 bits, with round-robin arbitration at each bank
+   * - result streamer
+     - reads finished points from the output halves and sends them on
+       ``out_axis_``
+   * - register ring interface
+     - the ring node in the ``ring_clk`` domain and the register crossing
+       into ``clk``
+   * - memory BIST
+     - one engine for the two weight SRAMs, one for the neighbor-list SRAM
+
+Memory maps
+-----------
+
+Feature banks
+^^^^^^^^^^^^^
+
+Each cluster's bank holds two halves of 128 points. Half h consists of SRAMs
+2h and 2h + 1. A layer reads its input from the half named by ``HALF`` and
+writes its results into the other, so the results of one layer are the input
+of the next once ``HALF`` is flipped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - location
+   * - word w (0 to 3) of local point n, half h
+     - SRAM 2h + w[1], address {n[6:0], w[0]}
+   * - channel 16w + i of that point
+     - byte i (bits 8i+7 to 8i) of word w
+   * - bank port address ``bk_addr[9:0]``
+     - {SRAM, address}
+
+Results use the same layout in the output half.
+
+Weight SRAMs
+^^^^^^^^^^^^
+
+Output o is written as o = 16q + i with q = 0 to 3 and i = 0 to 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - location
+   * - weights of output o, channel c, term t
+     - SRAM q[0], address {q[1], t, c[5:0]}, byte i
+   * - term t
+     - 0 for Wc, 1 for Wd
+
+In pass p, lane l computes output 32p + l. Both SRAMs are then read at
+address {p, t, c}, SRAM 0 feeding lanes 0 to 15 and SRAM 1 lanes 16 to 31.
+The same layout would serve 16 lanes with one SRAM read a cycle.
+
+Neighbor list
+^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - location
+   * - neighbors 4m to 4m + 3 of global point g
+     - word 4g + m (m = 0 to 3)
+   * - neighbor 4m + j in that word
+     - bits 9j + 8 to 9j
+   * - bits 38:36
+     - written as zero, never read
+   * - index bits 8:7
+     - the cluster (bank) that owns the neighbor
+   * - index bits 6:0
+     - the neighbor's local point
+
+Schedule
+--------
+
+Every lane owns one output channel. In each cycle the edge former broadcasts
+one feature element to all lanes and every lane multiplies it by its own
+weight. The sequencer runs the loops point n, pass p, term t, neighbor j and
+channel c, with c innermost.
+
+A pass covers 32 outputs. It starts with 64 cycles of the centroid term,
+after which each lane saves C. Then come 16 neighbors of 64 cycles each, and
+after each one the lane updates its running maximum of D. At the end of the
+pass the 32 values C + max D go to the requantizer, which works through them
+while the next pass runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - passes a point
+     - cycles a pass
+     - cycles a point
+     - 16 points
+   * - 32
+     - 2
+     - 64 + 16 x 64 = 1,088
+     - 2,176
+     - 34,816
+   * - 16
+     - 4
+     - 1,088
+     - 4,352
+     - 69,632
+
+The workload is 16 points a cluster (``POINTS`` = 16). It must finish within
+35,200 cycles from the accepted start to the last result beat, as counted by
+``LAYER_CYCLES``. The lockstep work takes 34,816 of these. The remaining 384
+cycles cover the fill, the drain and any stalls. The fill, from the accepted
+start to the first multiply, is about 10 cycles, mainly the first gather. The
+drain is about 60 cycles: the last pass's 32 outputs through the requantizer,
+the last two result writes, and the 16 result beats of the last point in the
+four clusters. About 300 cycles remain for stalls.
+
+LANES is the sizing parameter, and the range 16 to 40 is accepted. Only 16
+and 32 are legal. The two weight SRAMs deliver 256 bits, or 32 weights, a
+cycle, and LANES must divide the 64 outputs so that every pass is full. Only
+32 meets the workload, so the design is built and signed off with LANES = 32.
+The cell count of the first synthesis corrects the estimated cluster size, not
+LANES.
+
+Gather
+------
+
+Each cluster has its own dispatcher in the spine. It reads the point's 16
+neighbor indices from the neighbor-list SRAM and issues 68 word reads a pass
+in a fixed order: the four centroid words w = 0 to 3, then the four
+words of each neighbor j = 0 to 15. A read for index g goes to cluster g[8:7]
+at SRAM 2h + w[1], address {g[6:0], w[0]}, of the input half h. The four
+dispatchers share the neighbor-list SRAM by round robin.
+
+A dispatcher holds one request until it is granted and issues the next one
+only after the grant. Every bank returns its data with the same fixed
+latency, so words arrive in the order of issue. A dispatcher issues only when
+it holds a credit. It starts with 4 after reset, one for each gather FIFO
+entry, and gains one with every ``gd_credit`` pulse from its cluster, which
+the cluster sends when the edge former frees an entry. At most one word a
+cycle can return to any cluster and at most one leaves any bank, so the
+crossbar's outputs never collide.
+
+A cluster uses one gathered word every 16 cycles. Four FIFO entries hold 64
+cycles of lane work, against a credit round trip of about a dozen cycles. A
+bank conflict delays a request by at most three cycles under round robin, so
+conflicts do not reach the lanes in normal operation.
+
+Gather latency
+^^^^^^^^^^^^^^
+
+Gather latency is counted from the cycle in which a dispatcher's request
+enters arbitration to the cycle in which the word is in the requester's
+gather FIFO. It must be at most 9 cycles without a bank conflict. The path
+has the register stages below, counted from the request entering arbitration
+in cycle 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - edge
+     - stage
+     - place
+   * - 1
+     - arbitration and bank-port register
+     - spine
+   * - 2
+     - cluster entry register (``bk_`` inputs)
+     - owning cluster
+   * - 3
+     - SRAM access
+     - owning cluster
+   * - 4
+     - cluster read register (``bk_rdata``)
+     - owning cluster
+   * - 5
+     - spine return register
+     - spine
+   * - 6
+     - crossbar output register
+     - spine
+   * - 7
+     - cluster entry register into the FIFO (``gd_`` inputs)
+     - requesting cluster
+
+The word is in the FIFO 7 cycles after its request when the entry register
+writes straight into FIFO storage, and 8 cycles after when the FIFO is
+written from the entry register one cycle later. Either choice leaves at
+least one cycle against the limit. The tile measures the latency of the first
+centroid request of each layer (``GATHER_LATENCY``), which meets no conflict
+because every cluster's first request goes to its own bank.
+
+Stall
+-----
+
+The stall is fixed at one cycle. A cluster raises ``st_req`` from a register
+in the cycle before the edge at which its edge former would need a word that
+the gather FIFO does not hold. The spine ORs the four requests and buffers
+the result out to every lockstep clock gate in the four clusters (as
+``st_stall``) and in the top. At an edge where the OR is high, every lockstep
+register holds: the sequencer, the weight SRAMs, the weight registers, the
+clusters' ``wt_`` registers, edge formers, lanes, max-reduce and
+requantizers. The gather FIFO, bank controllers, dispatchers, crossbar and
+streamer keep running. Backpressure on ``out_axis_`` never stalls the lanes,
+because the results wait in the output half.
+
+The weight SRAMs hold their output through a stall by a gated clock. Holding
+their chip enable low does not work, because the SRAM model drives X on
+``rd_out`` after a cycle with ``ce_in`` low. Each stall clock gate drives its
+flops directly with no buffer below it, so that its clock pin is as late as
+possible and the enable gets the most time.
+
+``st_req`` to the clock-gate enables is the only unregistered path across the
+cluster boundary. Its period is split as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - leg
+     - share
+     - time
+     - level
+   * - ``st_req`` register clock to cluster pin
+     - 15%
+     - 141 ps
+     - cluster
+   * - OR and fanout, cluster pins to cluster pins
+     - 20%
+     - 189 ps
+     - tile
+   * - ``st_stall`` pin to the last clock-gate enable
+     - 30%
+     - 283 ps
+     - cluster
+   * - gate setup, early clock, uncertainty and OCV
+     - 35%
+     - 330 ps
+     -
+
+The first leg needs 15% because an ASAP7 scan flop alone takes about 94 ps
+from clock to output at SS. The remainder needs 35% because the clock gate's
+enable setup is 44 to 52 ps and its clock pin can arrive 44 to 73 ps before
+the launching flop's, before the 28 ps uncertainty and 5% OCV are counted.
+The clock gates in the top take their enable from the OR within the 20% and
+30% legs together.
+
+Loads, layers and busy
+----------------------
+
+Features, weights and neighbor lists are loaded between layers. A load
+command in ``CONTROL`` arms one loader, clears its count and complete flag,
+and the sender then starts from word 0. Only one loader is armed at a time.
+A feature load fills one half of every cluster's bank with 2,048 beats, a
+weight load is 512 beats and a neighbor load 2,048 words. Words for a loader that is not armed are accepted
+and discarded.
+
+A start is accepted only when the input half, the weights and the neighbor
+list are complete and the tile is not busy. From the accepted start until the
+layer ends, ``in_axis_tready`` and ``nbr_ready`` are low and weight and
+neighbor load commands are refused, so the weights and the neighbor list
+cannot change while a layer uses them. The layer settings (``MULT``,
+``SHIFT``, ``HALF``, ``POINTS``) are also fixed for that time. A finished
+layer marks its output half complete.
+
+The tile is busy while a layer runs, while a loader is armed, while a BIST
+runs, and, for an action that writes a half, while the streamer holds unsent
+results in that half. A refused command has no effect apart from setting the
+sticky ``REFUSED`` bit. The full rules are in the interface manual, section
+"Busy and refusal".
+
+An accepted BIST start clears the counts and complete flags of the memories
+that it tests, because March C- leaves them at zero. A start is then refused
+until they are loaded again.
+
+Register ring
+-------------
+
+The ring connects the NPU's tiles in a loop of 16-bit words at ``ring_clk``.
+A packet is exactly two words on consecutive cycles, with ``valid`` low for at
+least one cycle between packets. The node passes every packet to
+``ring_out_`` 10 cycles after its first word arrives, whether it forwards it
+or answers it. A request for this tile (hop count 0) is answered in the
+request's own slot, so an answer never needs a slot of its own and the ring's
+traffic is not disturbed.
+
+An access reaches the core registers through a request and acknowledge
+handshake with two-stage synchronizers (``plover_sync``). The round trip
+takes at most 7 ``ring_clk`` cycles, inside the node's 10-cycle delay. The
+crossing's address and data registers load only while the crossing is idle,
+so they are stable whenever ``clk`` samples them. An access that finds the
+crossing busy or the core in reset is answered in its slot with a status and
+has no effect. Paths across the crossing are limited to one ``clk`` period.
+
+A run of ``valid`` that is not exactly two cycles long is discarded. After a
+ring reset the node ignores ``ring_in_`` until it has seen ``ring_in_valid``
+low for one cycle. Without this rule a node that leaves reset in the middle
+of a packet would take its second word as a first word and stay out of step
+with every later packet.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 943 ps (1.06 GHz)
+     - core and all four clusters
+   * - ``ring_clk``
+     - 4.0 ns (250 MHz), asynchronous to ``clk``
+     - ring node and the ring side of the crossing
+   * - ``scan_clk``
+     - 10 ns (100 MHz)
+     - every register in shift and capture
+
+``test_mode`` selects ``scan_clk`` for both domains through a clock mux at
+each root (``plover_clock_mux``). ``test_mode`` is static in every mode, so
+the mux is a plain AND-OR select. In the cluster's shift and capture
+constraints the clock on its ``clk`` port is named ``scan_clk``. Clock gates
+are ICG cells behind ``plover_clock_gate``, with SE tied to ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held
+   * - func
+     - ``clk``, ``ring_clk``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - shift
+     - ``scan_clk``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+   * - capture
+     - ``scan_clk``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+   * - mbist
+     - ``clk``, ``ring_clk``
+     - as func, with the BIST select registers set to 1 by case analysis
+
+Setup is closed at SS (0.63 V, 100 C) with 28 ps of uncertainty, and hold at
+SS and FF with 8 ps, both with 5% OCV. LVT is the main flavor, for the flops
+and the clock tree, and SLVT is limited to 35% of the cells.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay
+     - left inside
+   * - ``in_axis_``, ``out_axis_``
+     - ``clk``
+     - 380 ps
+     - 563 ps
+   * - ``nbr_``
+     - ``clk``
+     - 470 ps
+     - 473 ps
+   * - ``ring_in_``, ``ring_out_``
+     - ``ring_clk``
+     - 1.8 ns
+     - 2.2 ns
+   * - scan and test ports
+     - ``scan_clk``
+     - 3.0 ns
+     - 7.0 ns
+   * - cluster ports except ``st_``, cluster side
+     - ``clk``
+     - 566 ps
+     - 377 ps (40%)
+
+Every cluster port but ``st_req`` and ``st_stall`` is registered on both
+sides. The spine's side of each such path, including the wire across the
+abutment, is the cluster's external delay.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Both are asynchronous
+inputs. Each is synchronized into its own domain and used there as a
+synchronous reset, because ASAP7 scan flops have no asynchronous reset. Each
+is also synchronized into the other domain. The clusters take the
+synchronized core reset as a synchronous input through a two-stage pipeline.
+Either reset can be asserted alone. No port accepts a transfer while the
+logic behind it is in reset.
+
+A core reset alone clears every core register, the loaders, the sequencer,
+the dispatchers, the clusters and the streamer, and it clears every count and
+complete flag. SRAM contents are kept but no longer count as loaded. The ring
+keeps running and answers every access to this tile with ``CORE_RESET`` and
+no effect. After the reset both input links accept and discard words until a
+load command arms their loader, so a word that a sender held valid through
+the reset is drained rather than stored. The sender starts again from word 0
+after the load command.
+
+A ring reset alone clears the ring node and both sides of the register
+crossing. The core keeps running and a layer in progress completes.
+``ring_out_valid`` is low during the reset.
+
+The interface manual gives the exact port behaviour around each reset. The
+minimum low time of either reset is the sum of the delays that it must pass
+through. An asynchronous edge can arrive just after a sampling edge, so a
+two-stage synchronizer needs three periods of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay
+     - func and mbist
+     - shift and capture
+   * - other domain's synchronizer, 3 ``ring_clk``
+     - 12.0 ns
+     - 3 ``scan_clk``
+   * - core synchronizer, 3 ``clk``
+     - 2.83 ns
+     - 3 ``scan_clk``
+   * - cluster reset pipeline, 2 ``clk``
+     - 1.89 ns
+     - 2 ``scan_clk``
+   * - minimum low time
+     - 16.7 ns, rounded to 17 ns
+     - 8 ``scan_clk`` (80 ns)
+
+The same minimum applies to both resets.
+
+Scan
+----
+
+The design has full scan. Every flop except the first stage of each
+synchronizer is a scan flop. The flow swaps them in after synthesis, because
+the kit's scan replacement does not work. Chains are stitched by location
+within one clock domain, balanced, and never end on a synchronizer's first
+stage. Chains that crossed from the ring tree to the core tree would need
+about 200 ps of hold repair in shift on paths that functional timing never
+sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - estimated flops
+   * - 0 to 31, eight in each cluster
+     - core
+     - about 6,100 a cluster
+   * - 32 to 38
+     - core, top
+     - about 3,500
+   * - 39
+     - ring
+     - about 250
+
+No chain may hold more than 1,000 flops. Eight chains a cluster give room for
+8,000 flops, and seven in the top for 7,000.
+
+Memory BIST
+-----------
+
+Every SRAM has March C- BIST in RTL. There is one engine in each cluster for
+its four SRAMs, one in the top for the two weight SRAMs and one for the
+neighbor-list SRAM. Each engine has a comparator per SRAM and runs at ``clk``
+in mbist mode, one operation a cycle. A run takes about 2,600 cycles for a
+256-word SRAM and about 20,500 for the neighbor list. BIST is selected,
+started and read through the ring (``BIST_SELECT``, ``BIST_START``,
+``BIST_FAIL_BANKS``, ``BIST_FAIL_SPINE``), and ``in_axis_tready`` and
+``nbr_ready`` are low while any BIST runs.
+
+Every simulation uses the project's own models of ``fakeram_256x128`` and
+``fakeram7_2048x39``. They keep the kit's ports and drive X on ``rd_out``
+after a cycle with ``ce_in`` low, but a write replaces the word. The kit's
+models OR a write into the old word, on which March C- fails at its first r0
+after r1,w0 and each layer's results would be ORed into the features of the
+layer before. BIST results rest on the project's models and are reported as
+such. A run with a stuck bit injected into one model instance must fail.
+
+Floorplan
+---------
+
+The tile is a rectangle of about 320 x 365 um to start. The four clusters sit
+in a 2x2 arrangement around a horizontal spine, with an I/O column on the
+west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - contents
+   * - NW, NE, SW, SE clusters
+     - about 140 x 135 um each
+     - clusters 0, 1, 2 and 3, placed R0, MY, MX and R180
+   * - spine
+     - 95 um tall
+     - dispatchers, crossbar, sequencer, weight pipeline, streamer, ring
+       interface, the two weight SRAMs at its centre
+   * - I/O column
+     - about 30 um wide
+     - stream and neighbor-link registers, the neighbor-list SRAM
+   * - channels NW-NE and SW-SE
+     - 10 um wide
+     - the ring and test signals, in the SW-SE channel
+
+The width is 30 + 140 + 10 + 140 = 320 um and the height 135 + 95 + 135 =
+365 um. The cluster is one hardened block, and its orientations put every
+cluster's pins on the spine edge with its pin groups at the inner corner,
+next to the weight SRAMs and the crossbar.
+
+The weight SRAMs (16.7 x 84 um) stand side by side at the spine's centre
+with their pins facing away from each other. The neighbor-list SRAM (20.3 x
+166.6 um) stands in the I/O column beside the spine, where the neighbor link
+enters, with its pins towards the spine. SRAMs keep their drawn orientation
+or a mirror of it and are never rotated.
+
+The clock, reset, streams and neighbor link enter on the west edge. The ring,
+its clock and reset, and the scan and test ports are on the south edge. They
+reach the spine through the SW-SE channel or over a south cluster on M7.
+
+Inside a cluster, in the NW frame with the spine to the south, the four
+SRAMs stand in a row along the north edge as two mirrored pairs, each pair
+with its pin edges facing the bank controller's registers between them. The
+MAC array fills the band along the spine edge under the weight pins, and the
+edge former sits between the gather pins and the array.
+
+Routing layers
+^^^^^^^^^^^^^^
+
+Clusters route signals on M1 to M6 and the tile on M1 to M7. M8 and M9 carry
+only power. The chip reserves a third of the M7 tracks over the tile for
+north-south buses that cross it. The reservation is made with M7 routing
+blockages in bands spread across the tile, each narrower than 25 um, and the
+tile's own M7 wires and straps use the other two thirds. Spine-to-cluster
+signals cross at the abutment on M5, the vertical layer that crosses the
+horizontal spine edge, and stay off M7. Cluster pins are on M5.
+
+Power
+-----
+
+Supply enters only from bumps at a 50 um pitch, alternating VDD and VSS over
+the whole tile. Each bump lands on an M9 strap, M8 straps join the M9 straps
+to the tile's M7, and every bump is a feed point in the sign-off
+configuration.
+
+The cluster's grid ends in M6 straps, which are its power pins. The tile's M7
+straps land on them at a pitch of 25 um or less over every cluster, which is
+why the reserved M7 bands must be narrower than 25 um. The cluster's IR
+analysis is fed at those landing points rather than along its whole M6 pins,
+so the drop along M6 between landings is counted at the cluster level. With
+landings 40 um apart that drop would be about 0.66% and would be counted at
+neither level.
+
+The limit is a static drop of 3% per rail at 1.25 times the peak workload's
+power. Static drop scales with current, so the budget at the workload's own
+power is 2.4%. Drops at the two levels add, and the budget is split as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - path
+     - budget
+   * - tile
+     - bumps to cluster pins and spine cells
+     - 1.8%
+   * - cluster
+     - cluster pins to its cells
+     - 0.6%
+
+The peak workload is the sustained workload with random, nonzero INT8
+features and weights, which keeps all four MAC arrays busy every cycle. Its
+activity comes from the testbench's workload run. SRAM power for IR is
+counted as 4 mW for each 256x128 and 3 mW for the 2048x39 at one access a
+cycle for every instance. These figures are estimates from an abstract model,
+and IR results that rest on them are estimates too.
+
+Sizes and margins
+-----------------
+
+.. list-table:: Cells
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - 32 lanes
+     - about 16,000
+   * - edge former and gather FIFO
+     - about 2,500
+   * - bank controller
+     - about 1,400
+   * - port registers
+     - about 700
+   * - memory BIST
+     - about 800
+   * - requantizer
+     - about 600
+   * - control
+     - about 500
+   * - remainder, not broken down
+     - about 5,500
+   * - cluster
+     - about 28,000
+   * - crossbar and its registers
+     - about 4,000
+   * - weight pipeline
+     - about 600
+   * - streams
+     - about 1,500
+   * - dispatchers
+     - about 1,500
+   * - ring and crossing
+     - about 800
+   * - memory BIST
+     - about 600
+   * - remainder, including the sequencer, neighbor loader and registers
+     - about 6,000
+   * - top
+     - about 15,000
+   * - tile, four clusters and the top
+     - about 127,000
+
+The tile has 19 SRAMs: 16 in the clusters, 2 weight SRAMs and the
+neighbor-list SRAM.
+
+.. list-table:: Derived figures
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - figure
+     - value
+     - derivation
+   * - cluster outline
+     - set at the first synthesis
+     - core area = (standard-cell area + 4 x 1,404.5 um²) / 0.54, at the
+       specification's 54% utilization. The starting outline of 140 x 135 um
+       holds 4,588 um² of standard cells.
+   * - cluster pins
+     - 735, about 740
+     - ``wt_`` 276, ``bk_`` 269, ``gd_`` 130, ``cfg_`` 30, scan and test 18,
+       ``mb_`` 6, ``st_``, ``ev_`` and clock and reset 2 each
+   * - pin edge
+     - about 71 um of 140 um
+     - 735 pins on every second M5 track (96 nm)
+   * - channel
+     - 10 um
+     - about 120 ring and test signals fit in about 5 um on every second
+       M3 and M5 track, and the rest keeps routing clear of the cluster
+       edges
+   * - channel limit
+     - 12 um
+     - the specification's limit, independent of the cluster outline, since
+       a larger cluster widens the tile, not the channel
+   * - spine height
+     - 95 um
+     - the 84-um weight SRAMs standing upright at its centre, with 5 to 6 um
+       clear at each cluster edge
+
+Not supported
+-------------
+
+The tile leaves out the following:
+
+* No SRAM has parity or error correction.
+* The weights and the neighbor list are not double-buffered. They are
+  reloaded between layers while the tile is idle.
+* No load of any kind overlaps a layer.
+* Neighbor indices are not checked against ``POINTS``. An index beyond the
+  layer's points reads whatever its bank holds.
+* BIST runs only when commanded, and a failing SRAM is reported, not
+  repaired.
+* There is no interrupt. The ring master polls ``STATUS``.
+* A start command runs one layer.

@@ -1,0 +1,28 @@
+include = "signoff/plover_cluster.limits.toml"
+design = "designs/plover_cluster.json"
+patience = 4
+
+[files]
+synth = "build/flow/plover_cluster/results/asap7/plover_cluster/base/1_2_yosys.v"
+odb = "build/flow/plover_cluster/results/asap7/plover_cluster/base/6_final.odb"
+gds = "build/flow/plover_cluster/results/asap7/plover_cluster/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/plover_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/plover_cluster.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/plover_cluster.capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/plover_cluster.mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
