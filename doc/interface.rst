@@ -187,10 +187,15 @@ the cluster's reset pipeline (4.7 ns).
 
 A core reset alone clears every core register, the loaders, the sequencer,
 the dispatchers, the clusters and the streamer. SRAM contents are not
-cleared. While the core is in reset and for 8 ``clk`` cycles after ``rst_n``
-rises, ``in_axis_tready``, ``nbr_ready`` and ``out_axis_tvalid`` are low, and
-the ring answers every access to this tile with status ``CORE_RESET`` and no
-effect. Packets for other tiles pass through unchanged.
+cleared. While the core is in reset and for 8 to 9 ``clk`` cycles after
+``rst_n`` rises, ``in_axis_tready``, ``nbr_ready`` and ``out_axis_tvalid`` are
+low. The ring answers every access to this tile whose first word arrives
+while the core is in reset, or less than 8 ``ring_clk`` cycles (32 ns) after
+``rst_n`` rises, with status ``CORE_RESET`` and no effect, and serves every
+later one. An access whose first word arrives less than 3 ``ring_clk``
+cycles after ``rst_n`` falls may be served or answered ``CORE_RESET``, since
+the ring learns of the reset through a synchronizer; a write served then is
+undone by the reset. Packets for other tiles pass through unchanged.
 
 A ring reset alone clears the ring node and the ring side of the register
 crossing. ``ring_out_valid`` is low while the ring is in reset. The core keeps
@@ -232,11 +237,13 @@ the load command the sender starts again from beat 0.
 
 ``in_axis_tlast`` must be high exactly on the last beat of a load (beat 2,047
 for features, 511 for weights). A load ends, and its loader disarms, at its
-last beat, which is stored. If ``tlast`` is high on an earlier beat, that beat
-is discarded, the loader is disarmed with its count incomplete, and the sticky
-``LOAD_ERROR`` bit is set. If ``tlast`` is low on the last beat, the beat is
-stored, the load completes and ``LOAD_ERROR`` is set. Beats after the load has
-ended are discarded like any beat for a loader that is not armed.
+last beat. If ``tlast`` is high on an earlier beat or low on the last beat,
+that beat is discarded, the loader disarms with its count incomplete, and the
+sticky ``LOAD_ERROR`` bit is set. Once a load is complete, a further beat for
+that destination before its next load command is an extra beat: it is
+discarded and sets ``LOAD_ERROR``. Beats for a destination whose count is
+incomplete and whose loader is not armed (after a core reset, or after a cut
+load) are discarded without error.
 
 ``in_axis_tready`` is low in core reset and for 8 cycles after it, while a
 layer runs (from an accepted start until the last point's results are
@@ -264,7 +271,8 @@ neighbors ``4m`` to ``4m + 3`` of global point ``g``; neighbor ``4m + j`` is
 in bits ``9j + 8 : 9j``. An index's bits 8:7 give its cluster and bits 6:0
 the local point. Words are stored only while the neighbor loader is armed by
 its load command, and are accepted and discarded otherwise. The loader
-disarms after the 2,048th word.
+disarms after the 2,048th word. A word after a complete list and before the
+next load command is an extra word: it is discarded and sets ``LOAD_ERROR``.
 ``nbr_ready`` is low in core reset and for 8 cycles after it, while a layer
 runs and while any BIST runs, and high otherwise.
 
@@ -533,7 +541,8 @@ may be combined with any of them and acts first.
      - sticky: a command or setting was refused
    * - 13
      - ``LOAD_ERROR``
-     - sticky: a feature or weight load had a misplaced ``tlast``
+     - sticky: a load had a misplaced or missing ``tlast``, or an extra beat
+       or word arrived after a complete load
 
 Busy and refusal
 ^^^^^^^^^^^^^^^^
@@ -578,8 +587,9 @@ which ``REFUSED`` or ``LOAD_ERROR`` is set leaves the bit set.
 Cluster ports
 -------------
 
-Every cluster port but ``st_req`` and ``st_stall`` is registered inside the
-cluster and on the spine side. All are on the edge that faces the spine.
+Every cluster port but ``st_req``, ``st_stall`` and the test ports
+(``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``) is registered inside
+the cluster and on the spine side. All are on the edge that faces the spine.
 ``LANES`` is 32.
 
 .. list-table::
@@ -691,8 +701,13 @@ Bank port timing: a read presented at the cluster's ``bk_`` pins in cycle t
 returns on ``bk_rdata`` with ``bk_rvalid`` in cycle t + 3. A write takes
 effect in the SRAM at the end of cycle t + 1. The bank port wins a conflict
 with the cluster's own result write on one SRAM; the result write then waits
-for the next cycle in which that SRAM is free. A read of a word in the cycle
-in which it is written returns the old word.
+for the next cycle in which that SRAM is free. The cluster holds one result
+word, and the next follows 16 cycles later, so while a layer runs the spine
+leaves each output-half SRAM free at least once in every 16 cycles. A read of
+a word in the cycle in which it is written returns the old word.
+``ev_point`` pulses in the cycle after the point's fourth result write takes
+effect, so a read presented at the pins from that cycle on returns the new
+word.
 
 Gather data: each ``gd_valid`` cycle puts ``gd_data`` into the gather FIFO,
 which holds 4 words. The spine sends no word without a credit. Credits start

@@ -1,0 +1,108 @@
+{
+  "top": "plover_tile",
+  "files": [
+    "rtl/plover_clock_gate.sv",
+    "rtl/plover_gated_register.sv",
+    "rtl/plover_sram_256x128.sv",
+    "rtl/plover_mbist.sv",
+    "rtl/plover_bank_controller.sv",
+    "rtl/plover_gather_fifo.sv",
+    "rtl/plover_edge_former.sv",
+    "rtl/plover_mac_lane.sv",
+    "rtl/plover_mac_array.sv",
+    "rtl/plover_requantizer.sv",
+    "rtl/plover_cluster.sv",
+    "rtl/plover_clock_mux.sv",
+    "rtl/plover_sync.sv",
+    "rtl/plover_sram_2048x39.sv",
+    "rtl/plover_round_robin.sv",
+    "rtl/plover_ring_node.sv",
+    "rtl/plover_core_registers.sv",
+    "rtl/plover_stream_input.sv",
+    "rtl/plover_neighbor_loader.sv",
+    "rtl/plover_weight_store.sv",
+    "rtl/plover_sequencer.sv",
+    "rtl/plover_gather_dispatcher.sv",
+    "rtl/plover_gather_crossbar.sv",
+    "rtl/plover_result_streamer.sv",
+    "rtl/plover_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "plover_tile_tb",
+    "files": [
+      "tb/plover_tb_pkg.sv",
+      "tb/plover_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=two_layer",
+      "+test=stalls",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_min",
+      "+test=refusal",
+      "+test=requant",
+      "+test=ring",
+      "+test=bist",
+      "+test=bist_stuck"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/plover_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_2048x39",
+    "plover_cluster"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/plover_tile/config.mk",
+    "sdc": [
+      "constraints/plover_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_workload_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
