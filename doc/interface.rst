@@ -711,7 +711,10 @@ word.
 
 Gather data: each ``gd_valid`` cycle puts ``gd_data`` into the gather FIFO,
 which holds 4 words. The spine sends no word without a credit. Credits start
-at 4 after reset.
+at 4 after reset. A dispatcher spends a credit when its request enters
+arbitration, and a ``gd_credit`` pulse in the same cycle leaves its count
+unchanged, so that credits held, requests waiting, words in flight, words in
+the FIFO and credits on their way back always add up to 4.
 
 Conflicts and order
 -------------------
@@ -724,8 +727,10 @@ Conflicts and order
      - outcome
    * - four dispatchers on one bank
      - round robin: the requester after the last one granted on that bank
-       goes first; each dispatcher holds its request until granted, so its
-       words arrive in issue order
+       goes first, so a request loses at most three arbitrations and a bank
+       conflict adds at most 3 cycles of gather latency; each dispatcher
+       holds its request until granted, and every bank returns a word a fixed
+       number of cycles after its grant, so its words arrive in issue order
    * - gathers, feature loads and streamer reads on one bank port
      - gathers first, then the feature load write, then the streamer's read
    * - bank port against the cluster's result write on one SRAM
