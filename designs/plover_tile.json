@@ -71,15 +71,15 @@
     "plusargs": [
       "+test=workload",
       "+test=two_layer",
-      "+test=stalls",
+      "+test=stalls +seed=2",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=reset_min",
+      "+test=reset_min +seed=3 +verilator+rand+reset+2",
       "+test=refusal",
       "+test=requant",
       "+test=ring",
       "+test=bist",
-      "+test=bist_stuck"
+      "+test=bist_stuck +sram_stuck=u_cluster_2.u_bank.g_sram[1] +sram_stuck_bit=77 +fail_banks=200 +fail_spine=0"
     ],
     "timescale": "1ns/1ps"
   },

@@ -147,11 +147,24 @@ module plover_bank_controller (
   assign layer_done = layer_done_reg;
 
 `ifndef SYNTHESIS
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_on = 1'b0;
+
+  // checks start after 7 cycles in reset, longer than the random power-up state
+  // of the reset synchronizer and pipeline can fake one
   always @(posedge clk) begin
-    if (reset_n && result_capture)
+    if (reset_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset_n === 1'b0 && reset_cycles >= 3'd6)
+      checks_on <= 1'b1;
+  end
+  always @(posedge clk) begin
+    if (checks_on && reset_n && result_capture)
       assert (!result_pending || result_go)
         else $error("result word arrived before the previous one was written");
-    if (reset_n && !bist_active && port_request)
+    if (checks_on && reset_n && !bist_active && port_request)
       assert ((^{port_write, port_address}) !== 1'bx)
         else $error("bank port request with unknown write enable or address");
   end

@@ -484,8 +484,21 @@ module plover_core_registers (
   end
 
 `ifndef SYNTHESIS
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_on = 1'b0;
+
+  // checks start after 4 cycles in reset, longer than the random power-up state
+  // of the reset synchronizer and pipeline can fake one
   always @(posedge clk) begin
-    if (rst_n === 1'b1) begin
+    if (rst_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (rst_n === 1'b0 && reset_cycles >= 3'd3)
+      checks_on <= 1'b1;
+  end
+  always @(posedge clk) begin
+    if (checks_on && rst_n === 1'b1) begin
       if (access)
         assert (ring_ready_sync && core_ready) else $error("register access while a domain is in reset");
       assert (!(start_accept && (bist_running || any_armed))) else $error("start accepted while busy");

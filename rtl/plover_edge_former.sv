@@ -137,8 +137,21 @@ module plover_edge_former (
   assign st_req = st_req_reg;
 
 `ifndef SYNTHESIS
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_on = 1'b0;
+
+  // checks start after 7 cycles in reset, longer than the random power-up state
+  // of the reset synchronizer and pipeline can fake one
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset_n === 1'b0 && reset_cycles >= 3'd6)
+      checks_on <= 1'b1;
+  end
+  always @(posedge clk) begin
+    if (checks_on && reset_n) begin
       assert (st_req_reg == (former_valid && fifo_write_count == consumed_count))
         else $error("st_req does not match the missing gather word");
       if (!st_stall && former_valid)

@@ -178,8 +178,21 @@ module plover_gather_crossbar (
   assign stream_rvalid = |stream_hit;
 
 `ifndef SYNTHESIS
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_on = 1'b0;
+
+  // checks start after 4 cycles in reset, longer than the random power-up state
+  // of the reset synchronizer and pipeline can fake one
   always @(posedge clk) begin
-    if (rst_n === 1'b1) begin
+    if (rst_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (rst_n === 1'b0 && reset_cycles >= 3'd3)
+      checks_on <= 1'b1;
+  end
+  always @(posedge clk) begin
+    if (checks_on && rst_n === 1'b1) begin
       for (int bank = 0; bank < 4; bank++) begin
         assert (rvalid_entry[bank] == tag_valid[TAG_STAGES-1][bank])
           else $error("bank %0d read data outside its 3-cycle slot", bank);

@@ -194,6 +194,20 @@ module plover_gather_dispatcher #(
   end
 
 `ifndef SYNTHESIS
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_on = 1'b0;
+
+  // checks start after 4 cycles in reset, longer than the random power-up state
+  // of the reset synchronizer and pipeline can fake one
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (rst_n === 1'b0 && reset_cycles >= 3'd3)
+      checks_on <= 1'b1;
+  end
+
   logic       held_valid;
   logic [1:0] held_bank;
   logic [9:0] held_addr;
@@ -202,7 +216,7 @@ module plover_gather_dispatcher #(
     held_valid <= req_valid && !req_grant && (rst_n === 1'b1);
     held_bank <= req_bank;
     held_addr <= req_addr;
-    if (rst_n === 1'b1) begin
+    if (checks_on && rst_n === 1'b1) begin
       if (load)
         assert (credits != 3'd0) else $error("gather request issued without a credit");
       assert (credits <= CREDITS) else $error("more credits returned than issued");

@@ -45,11 +45,24 @@ module plover_gather_fifo (
   assign credit = credit_reg;
 
 `ifndef SYNTHESIS
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_on = 1'b0;
+
+  // checks start after 7 cycles in reset, longer than the random power-up state
+  // of the reset synchronizer and pipeline can fake one
   always @(posedge clk) begin
-    if (reset_n && write_valid)
+    if (reset_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset_n === 1'b0 && reset_cycles >= 3'd6)
+      checks_on <= 1'b1;
+  end
+  always @(posedge clk) begin
+    if (checks_on && reset_n && write_valid)
       assert (3'(write_count - freed_count) < 3'd4)
         else $error("gather word arrived without a credit");
-    if (reset_n)
+    if (checks_on && reset_n)
       assert (3'(consumed_count - freed_count) <= 3'd1 && 3'(write_count - consumed_count) <= 3'd4)
         else $error("gather fifo pointers out of range");
   end

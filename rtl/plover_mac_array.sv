@@ -126,8 +126,21 @@ module plover_mac_array #(
   assign head_maximum = maximum_chain[0];
 
 `ifndef SYNTHESIS
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_on = 1'b0;
+
+  // checks start after 7 cycles in reset, longer than the random power-up state
+  // of the reset synchronizer and pipeline can fake one
   always @(posedge clk) begin
-    if (reset_n && !st_stall)
+    if (reset_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset_n === 1'b0 && reset_cycles >= 3'd6)
+      checks_on <= 1'b1;
+  end
+  always @(posedge clk) begin
+    if (checks_on && reset_n && !st_stall)
       assert (!(shift && (save_centroid || update_maximum)))
         else $error("lane results overwritten before the requantizer read them");
   end

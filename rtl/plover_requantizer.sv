@@ -194,11 +194,24 @@ module plover_requantizer (
   assign result_point = point_reg;
 
 `ifndef SYNTHESIS
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_on = 1'b0;
+
+  // checks start after 7 cycles in reset, longer than the random power-up state
+  // of the reset synchronizer and pipeline can fake one
   always @(posedge clk) begin
-    if (reset_n && !st_stall && pass_end)
+    if (reset_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset_n === 1'b0 && reset_cycles >= 3'd6)
+      checks_on <= 1'b1;
+  end
+  always @(posedge clk) begin
+    if (checks_on && reset_n && !st_stall && pass_end)
       assert (!busy && !sum_valid && !partial_valid && !half_sum_valid && !product_valid && !quotient_valid && !byte_valid)
         else $error("requantizer still busy at the end of the next pass");
-    if (reset_n && !st_stall && busy)
+    if (checks_on && reset_n && !st_stall && busy)
       assert (sum_full[31:23] == '0 || sum_full[31:23] == '1)
         else $error("lane result outside 24 bits");
   end

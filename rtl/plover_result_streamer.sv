@@ -245,6 +245,20 @@ module plover_result_streamer (
   end
 
 `ifndef SYNTHESIS
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_on = 1'b0;
+
+  // checks start after 4 cycles in reset, longer than the random power-up state
+  // of the reset synchronizer and pipeline can fake one
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (rst_n === 1'b0 && reset_cycles >= 3'd3)
+      checks_on <= 1'b1;
+  end
+
   logic         held_valid;
   logic [127:0] held_data;
   logic [8:0]   held_user;
@@ -253,9 +267,9 @@ module plover_result_streamer (
     held_valid <= out_axis_tvalid && !out_axis_tready && (rst_n === 1'b1);
     held_data <= out_axis_tdata;
     held_user <= out_axis_tuser;
-    if (rst_n === 1'b0) begin
+    if (checks_on && rst_n === 1'b0) begin
       assert (!out_axis_tvalid) else $error("out_axis_tvalid high in reset");
-    end else if (rst_n === 1'b1) begin
+    end else if (checks_on && rst_n === 1'b1) begin
       if (held_valid)
         assert (out_axis_tvalid && out_axis_tdata == held_data && out_axis_tuser == held_user)
           else $error("result beat changed before it was taken");

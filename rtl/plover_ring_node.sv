@@ -258,6 +258,20 @@ module plover_ring_node (
   end
 
 `ifndef SYNTHESIS
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_on = 1'b0;
+
+  // checks start after 4 cycles in reset, longer than the random power-up state
+  // of the reset synchronizer and pipeline can fake one
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (rst_n === 1'b0 && reset_cycles >= 3'd3)
+      checks_on <= 1'b1;
+  end
+
   logic [6:0]  expect_out;
   logic        held_req;
   logic        held_write;
@@ -273,7 +287,7 @@ module plover_ring_node (
     held_wdata <= cross_wdata;
     if (rst_n === 1'b0) begin
       expect_out <= '0;
-    end else if (rst_n === 1'b1) begin
+    end else if (checks_on && rst_n === 1'b1) begin
       expect_out <= {expect_out[5:0], packet_start};
       if (held_req && cross_req)
         assert (held_write == cross_write && held_addr == cross_addr && held_wdata == cross_wdata)

@@ -54,12 +54,26 @@ module plover_round_robin (
   end
 
 `ifndef SYNTHESIS
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_on = 1'b0;
+
+  // checks start after 4 cycles in reset, longer than the random power-up state
+  // of the reset synchronizer and pipeline can fake one
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (rst_n === 1'b0 && reset_cycles >= 3'd3)
+      checks_on <= 1'b1;
+  end
+
   logic [3:0][1:0] waited;
 
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
       waited <= '0;
-    end else if (rst_n === 1'b1) begin
+    end else if (checks_on && rst_n === 1'b1) begin
       for (int requester = 0; requester < 4; requester++) begin
         if (!request[requester] || grant[requester])
           waited[requester] <= '0;

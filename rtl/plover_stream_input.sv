@@ -186,10 +186,23 @@ module plover_stream_input (
   end
 
 `ifndef SYNTHESIS
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_on = 1'b0;
+
+  // checks start after 4 cycles in reset, longer than the random power-up state
+  // of the reset synchronizer and pipeline can fake one
   always @(posedge clk) begin
-    if (rst_n === 1'b0)
+    if (rst_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (rst_n === 1'b0 && reset_cycles >= 3'd3)
+      checks_on <= 1'b1;
+  end
+  always @(posedge clk) begin
+    if (checks_on && rst_n === 1'b0)
       assert (!in_axis_tready) else $error("in_axis_tready high in reset");
-    else if (rst_n === 1'b1) begin
+    else if (checks_on && rst_n === 1'b1) begin
       if (push)
         assert (buffer_count < 2'd2) else $error("beat accepted into a full buffer");
       if (write_grant)

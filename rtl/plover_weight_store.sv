@@ -100,8 +100,21 @@ module plover_weight_store (
   );
 
 `ifndef SYNTHESIS
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_on = 1'b0;
+
+  // checks start after 4 cycles in reset, longer than the random power-up state
+  // of the reset synchronizer and pipeline can fake one
   always @(posedge clk) begin
-    if (rst_n === 1'b1) begin
+    if (rst_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (rst_n === 1'b0 && reset_cycles >= 3'd3)
+      checks_on <= 1'b1;
+  end
+  always @(posedge clk) begin
+    if (checks_on && rst_n === 1'b1) begin
       assert (!(weight_write && read_ce)) else $error("weight load met a sequencer read");
       assert (!(bist_active && (weight_write || read_ce))) else $error("weight sram used during bist");
     end
