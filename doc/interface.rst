@@ -366,7 +366,10 @@ An access to this tile reaches the core registers through a request and
 acknowledge handshake between ``ring_clk`` and ``clk``. Its address and data
 registers load only while the crossing is idle, so a second access that
 arrives before the first has been acknowledged gets ``BUSY``. The round trip
-takes at most 7 ``ring_clk`` cycles, inside the node's 10-cycle delay. At
+takes at most 7 ``ring_clk`` cycles, inside the node's 10-cycle delay, with
+``clk`` at 943 ps. In the shift and capture modes both sides run on
+``scan_clk``, the round trip no longer fits the slot, and register accesses
+are not defined; packets still pass with their 10-cycle delay. At
 most one access to this tile can therefore take effect in any 10 ring cycles;
 a ring master that waits for each response before the next access to the same
 tile never sees ``BUSY``.

@@ -120,17 +120,18 @@ module plover_tile_tb;
     clk_high_ns = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
     clk_low_ns = clk_period_ns - clk_high_ns;
 
+    // test mode holds the functional clocks low
     fork
       forever begin
         #(clk_low_ns);
-        clk = 1'b1;
+        clk = !test_mode;
         #(clk_high_ns);
         clk = 1'b0;
       end
       begin
         #(ring_phase_ns);
         forever begin
-          ring_clk = 1'b1;
+          ring_clk = !test_mode;
           #(RING_PERIOD_NS / 2.0);
           ring_clk = 1'b0;
           #(RING_PERIOD_NS / 2.0);
@@ -142,6 +143,28 @@ module plover_tile_tb;
       end
     join_none
   end
+
+  // the clocks that the core and the ring run from
+  logic core_clock;
+  logic ring_clock;
+
+  assign core_clock = test_mode ? scan_clk : clk;
+  assign ring_clock = test_mode ? scan_clk : ring_clk;
+
+  // in test mode the outputs move only at rising edges of scan_clk
+  realtime scan_rise_time;
+  bit      scan_edge_watch;
+
+  initial
+    scan_edge_watch = 1'b0;
+
+  always @(posedge scan_clk)
+    scan_rise_time = $realtime;
+
+  always @(in_axis_tready or nbr_ready or out_axis_tvalid or ring_out_valid)
+    if (scan_edge_watch && (scan_clk !== 1'b1 || $realtime != scan_rise_time))
+      fail($sformatf("in test mode an output moved %0.3f ns after the last rising edge of scan_clk",
+                     $realtime - scan_rise_time));
 
   // core side monitor
   longint clk_cycle;
@@ -155,6 +178,7 @@ module plover_tile_tb;
   longint layer_quiet_until;
   bit     ready_watch;
   realtime ready_high_times [$];
+  bit     ready_required;
 
   // result collection
   bit      collect_active;
@@ -179,6 +203,7 @@ module plover_tile_tb;
     nbr_accepted = 0;
     layer_quiet_until = 0;
     ready_watch = 1'b0;
+    ready_required = 1'b0;
     collect_active = 1'b0;
     out_pending = 1'b0;
     ready_percent = 0;
@@ -206,7 +231,7 @@ module plover_tile_tb;
     last_beat_time = $realtime;
   endfunction
 
-  always @(posedge clk) begin
+  always @(posedge core_clock) begin
     clk_cycle <= clk_cycle + 1;
 
     if (rst_n !== 1'b1) begin
@@ -232,6 +257,9 @@ module plover_tile_tb;
       fail("in_axis_tready high while a layer runs");
     if (clk_cycle < layer_quiet_until && nbr_ready !== 1'b0)
       fail("nbr_ready high while a layer runs");
+    if (ready_required && (in_axis_tready !== 1'b1 || nbr_ready !== 1'b1))
+      fail($sformatf("in_axis_tready %b, nbr_ready %b with no layer, BIST or other bank port traffic",
+                     in_axis_tready, nbr_ready));
     if (ready_watch && (in_axis_tready === 1'b1 || nbr_ready === 1'b1))
       ready_high_times.push_back($realtime);
 
@@ -276,7 +304,7 @@ module plover_tile_tb;
     ring_trace = $test$plusargs("ring_trace");
   end
 
-  always @(posedge ring_clk) begin
+  always @(posedge ring_clock) begin
     ring_cycle <= ring_cycle + 1;
     if (ring_rst_n !== 1'b1)
       ring_low_edges = ring_low_edges + 1;
@@ -335,17 +363,17 @@ module plover_tile_tb;
   // until the rising edge numbered cycle has been sampled
   task automatic ring_wait_until(input longint cycle);
     while (ring_cycle <= cycle)
-      @(negedge ring_clk);
+      @(negedge ring_clock);
   endtask
 
   // inputs change on falling edges, and only the monitors sample on rising ones
   task automatic ring_server_drive();
-    @(negedge ring_clk);
+    @(negedge ring_clock);
     for (int index = 0; index < ring_length; index++) begin
       ring_in_valid = 1'b1;
       ring_in_data = index == 0 ? ring_word0 : index == 1 ? ring_word1 : ring_word1 ^ 16'(index);
       ring_last_clk_cycle = clk_cycle;
-      @(negedge ring_clk);
+      @(negedge ring_clock);
     end
     ring_stamp = ring_run_start;
     ring_in_valid = 1'b0;
@@ -600,11 +628,11 @@ module plover_tile_tb;
       longint taken;
       wait (in_busy);
       in_abort = 1'b0;
-      @(negedge clk);
+      @(negedge core_clock);
       for (int beat = in_first; beat < in_first + in_count; beat++) begin
         while (in_gap_percent > 0 && $urandom_range(99) < in_gap_percent) begin
           in_axis_tvalid = 1'b0;
-          @(negedge clk);
+          @(negedge core_clock);
         end
         in_axis_tvalid = 1'b1;
         in_axis_tdest = in_dest;
@@ -613,7 +641,7 @@ module plover_tile_tb;
         taken = in_accepted;
         waited = 0;
         do begin
-          @(negedge clk);
+          @(negedge core_clock);
           waited++;
         end while (in_accepted == taken && waited <= handshake_limit);
         if (waited > handshake_limit)
@@ -634,18 +662,18 @@ module plover_tile_tb;
       longint taken;
       wait (nbr_busy);
       nbr_abort = 1'b0;
-      @(negedge clk);
+      @(negedge core_clock);
       for (int word = nbr_first; word < nbr_first + nbr_count; word++) begin
         while (nbr_gap_percent > 0 && $urandom_range(99) < nbr_gap_percent) begin
           nbr_valid = 1'b0;
-          @(negedge clk);
+          @(negedge core_clock);
         end
         nbr_valid = 1'b1;
         nbr_data = neighbor_mem[word % NEIGHBOR_WORDS];
         taken = nbr_accepted;
         waited = 0;
         do begin
-          @(negedge clk);
+          @(negedge core_clock);
           waited++;
         end while (nbr_accepted == taken && waited <= handshake_limit);
         if (waited > handshake_limit)
@@ -744,10 +772,19 @@ module plover_tile_tb;
   endfunction
 
   task automatic load_features(input int half, input int gap_percent = 0);
+    logic [15:0] status;
+    logic [15:0] mask;
     reg_write(REG_CONTROL, CONTROL_LOAD_FEATURES | (half != 0 ? CONTROL_FEATURE_HALF : 16'h0000));
-    expect_status(STATUS_ARMED | half_complete(half) | STATUS_REFUSED, STATUS_FEATURES_ARMED,
-                  "after LOAD_FEATURES");
+    mask = STATUS_ARMED | half_complete(half) | STATUS_REFUSED;
+    reg_read(REG_STATUS, status);
+    if ((status & mask) !== STATUS_FEATURES_ARMED)
+      fail($sformatf("after LOAD_FEATURES: STATUS %h, expected %h under mask %h", status,
+                     STATUS_FEATURES_ARMED, mask));
+
+    // with no results left to send, only the load uses the bank ports, so neither link waits
+    ready_required = (status & STATUS_STREAMING) == 16'h0000;
     send_beats(1'b0, 0, FEATURE_BEATS, FEATURE_BEATS - 1, gap_percent);
+    ready_required = 1'b0;
     expect_reg(REG_FEATURE_COUNT, 16'(FEATURE_BEATS), "after the feature load");
     expect_status(STATUS_ARMED | half_complete(half) | STATUS_LOAD_ERROR, half_complete(half),
                   "after the feature load");
@@ -757,7 +794,9 @@ module plover_tile_tb;
     reg_write(REG_CONTROL, CONTROL_LOAD_WEIGHTS);
     expect_status(STATUS_ARMED | STATUS_WEIGHTS_COMPLETE | STATUS_REFUSED, STATUS_WEIGHTS_ARMED,
                   "after LOAD_WEIGHTS");
+    ready_required = 1'b1;
     send_beats(1'b1, 0, WEIGHT_BEATS, WEIGHT_BEATS - 1, gap_percent);
+    ready_required = 1'b0;
     expect_reg(REG_WEIGHT_COUNT, 16'(WEIGHT_BEATS), "after the weight load");
     expect_status(STATUS_ARMED | STATUS_WEIGHTS_COMPLETE | STATUS_LOAD_ERROR, STATUS_WEIGHTS_COMPLETE,
                   "after the weight load");
@@ -767,7 +806,9 @@ module plover_tile_tb;
     reg_write(REG_CONTROL, CONTROL_LOAD_NEIGHBORS);
     expect_status(STATUS_ARMED | STATUS_NEIGHBORS_COMPLETE | STATUS_REFUSED, STATUS_NEIGHBORS_ARMED,
                   "after LOAD_NEIGHBORS");
+    ready_required = 1'b1;
     send_neighbors(0, NEIGHBOR_WORDS, gap_percent);
+    ready_required = 1'b0;
     expect_reg(REG_NEIGHBOR_COUNT, 16'(NEIGHBOR_WORDS), "after the neighbor load");
     expect_status(STATUS_ARMED | STATUS_NEIGHBORS_COMPLETE | STATUS_LOAD_ERROR, STATUS_NEIGHBORS_COMPLETE,
                   "after the neighbor load");
@@ -825,7 +866,7 @@ module plover_tile_tb;
     longint limit;
     limit = clk_cycle + 4 * CYCLES_A_POINT * (int'(layer_points(layer)) + 2) + 20000;
     while (expected_next < expected_end && clk_cycle < limit)
-      @(posedge clk);
+      @(posedge core_clock);
     if (expected_next < expected_end)
       fail($sformatf("layer %0d: %0d of %0d result beats arrived", layer, expected_next - expected_first,
                      expected_end - expected_first));
@@ -998,7 +1039,7 @@ module plover_tile_tb;
     ready_percent = 100;
     write_settings(0);
     start_layer(0);
-    repeat (CYCLES_A_POINT + 500) @(posedge clk);
+    repeat (CYCLES_A_POINT + 500) @(posedge core_clock);
     layer_quiet_until = 0;
     collect_active = 1'b0;
     core_reset_pulse(100.0);
@@ -1013,7 +1054,7 @@ module plover_tile_tb;
   // a packet whose first word arrives in the first ring cycle after the reset ends
   task automatic ring_reset_then_read(input real length_ns);
     logic [15:0] value;
-    @(posedge ring_clk);
+    @(posedge ring_clock);
     #(0.3 + 1.2 * ($urandom_range(99) / 100.0));
     ring_reset_pulse(length_ns);
     reg_read(REG_ID, value);
@@ -1033,7 +1074,7 @@ module plover_tile_tb;
     fork
       send_beats(1'b0, 0, FEATURE_BEATS, FEATURE_BEATS - 1, 0);
       begin
-        repeat (900) @(posedge clk);
+        repeat (900) @(posedge core_clock);
         ring_send(request_word(0, OP_READ, REG_STATUS), 16'h0000, stamp);
         #(3.0 * RING_PERIOD_NS);
         ring_reset_pulse(60.0);
@@ -1051,20 +1092,20 @@ module plover_tile_tb;
     ready_percent = 100;
     write_settings(0);
     start_layer(0);
-    repeat (CYCLES_A_POINT) @(posedge clk);
-    @(negedge ring_clk);
+    repeat (CYCLES_A_POINT) @(posedge core_clock);
+    @(negedge ring_clock);
     ring_in_valid = 1'b1;
     ring_in_data = request_word(0, OP_WRITE, REG_BIST_SELECT);
-    @(posedge ring_clk);
+    @(posedge ring_clock);
     fork
       begin
         #1.1;
         ring_reset_pulse(30.0);
       end
       begin
-        @(negedge ring_clk);
+        @(negedge ring_clock);
         ring_in_data = 16'h0006;
-        @(negedge ring_clk);
+        @(negedge ring_clock);
         ring_in_valid = 1'b0;
         ring_in_data = 16'h0000;
       end
@@ -1110,7 +1151,7 @@ module plover_tile_tb;
     fork
       ring_send(request_word(0, OP_WRITE, REG_MULT), written, stamp);
       begin
-        @(posedge ring_clk);
+        @(posedge ring_clock);
         #(RING_PERIOD_NS + offset_ns);
         case (kind)
           0: core_reset_pulse(RESET_MIN_NS);
@@ -1167,7 +1208,7 @@ module plover_tile_tb;
       fork
         send_neighbors(0, NEIGHBOR_WORDS, 10);
         begin
-          repeat ($urandom_range(1500, 50)) @(posedge clk);
+          repeat ($urandom_range(1500, 50)) @(posedge core_clock);
           #(0.37 * round);
           both_reset_pulse(RESET_MIN_NS, round == 0 ? 0.0 : round == 1 ? 6.1 : -7.7);
           nbr_abort = 1'b1;
@@ -1327,7 +1368,7 @@ module plover_tile_tb;
     longint      limit;
     limit = clk_cycle + limit_cycles;
     do begin
-      repeat (200) @(posedge clk);
+      repeat (200) @(posedge core_clock);
       reg_read(REG_STATUS, value);
     end while (value[0] !== 1'b0 && clk_cycle < limit);
     if (value[0] !== 1'b0)
@@ -1339,7 +1380,7 @@ module plover_tile_tb;
     longint      limit;
     limit = clk_cycle + limit_cycles;
     do begin
-      repeat (500) @(posedge clk);
+      repeat (500) @(posedge core_clock);
       reg_read(REG_STATUS, value);
     end while (value[10] !== 1'b1 && clk_cycle < limit);
     if (value[10] !== 1'b1)
@@ -1376,7 +1417,7 @@ module plover_tile_tb;
             expect_refused(REG_CONTROL, CONTROL_START, "START during BIST");
             expect_refused(REG_CONTROL, CONTROL_BIST_START, "BIST_START during BIST");
           end
-          repeat (1000) @(posedge clk);
+          repeat (1000) @(posedge core_clock);
         end
       end
     join
@@ -1493,22 +1534,22 @@ module plover_tile_tb;
     expect_reg(REG_MULT, 16'h1111, "MULT after runs of the wrong length");
 
     // ring reset mid-packet: valid still high when the reset ends is not a packet
-    @(negedge ring_clk);
+    @(negedge ring_clock);
     ring_in_valid = 1'b1;
     ring_in_data = request_word(0, OP_WRITE, REG_MULT);
-    @(posedge ring_clk);
+    @(posedge ring_clock);
     #1.3;
     ring_rst_n = 1'b0;
     #(RESET_MIN_NS + 3.0 * RING_PERIOD_NS);
     ring_rst_n = 1'b1;
-    @(negedge ring_clk);
+    @(negedge ring_clock);
     ring_in_data = request_word(0, OP_WRITE, REG_MULT);
-    @(negedge ring_clk);
+    @(negedge ring_clock);
     ring_in_data = 16'hBAD0;
-    @(negedge ring_clk);
+    @(negedge ring_clock);
     ring_in_valid = 1'b0;
     ring_in_data = 16'h0000;
-    repeat (NODE_DELAY + 4) @(posedge ring_clk);
+    repeat (NODE_DELAY + 4) @(posedge ring_clock);
     check_ring_quiet("after valid held across a ring reset");
     expect_reg(REG_MULT, 16'h1111, "MULT after a packet cut by a ring reset");
 
@@ -1556,10 +1597,65 @@ module plover_tile_tb;
     check_ring_quiet("end of the ring run");
   endtask
 
+  // capture mode, with scan_clk on both domains
+  // the run makes no register access, because the crossing's round trip fits the node's
+  // 10-cycle slot only while clk is faster than the ring clock
+  task automatic run_scan_clock();
+    logic [15:0] word0;
+    logic [15:0] word1;
+    longint      stamp;
+    longint      accepted_before;
+
+    read_case("short");
+    scan_edge_watch = 1'b1;
+    while (core_high_edges <= QUIET_CYCLES_AFTER_RESET + 1)
+      @(negedge core_clock);
+    if (in_axis_tready !== 1'b1 || nbr_ready !== 1'b1)
+      fail("stream inputs not ready after the reset in test mode");
+
+    // beats and words for loaders that are not armed are taken one a cycle and dropped
+    ready_required = 1'b1;
+    fork
+      send_beats(1'b0, 0, 64, 63, 0);
+      send_beats(1'b1, 0, 16, 15, 0);
+      send_neighbors(0, 64, 0);
+    join
+    ready_required = 1'b0;
+    if (in_accepted != 80 || nbr_accepted != 64)
+      fail($sformatf("%0d beats and %0d neighbor words taken in test mode, not 80 and 64", in_accepted,
+                     nbr_accepted));
+
+    // packets for other tiles and responses pass in their slots
+    for (int index = 0; index < 6; index++) begin
+      word0 = index == 0 ? {1'b1, 15'($urandom)} : request_word(index, $urandom_range(3), 8'($urandom));
+      word1 = 16'($urandom);
+      ring_send(word0, word1, stamp);
+      if (index != 0)
+        word0[14:12] = 3'(index - 1);
+      ring_expect_forward(stamp, word0, word1);
+    end
+
+    // a beat held through a core reset of 10 scan_clk periods is taken in the first ready cycle
+    accepted_before = in_accepted;
+    fork
+      send_beats(1'b0, 0, FEATURE_BEATS, FEATURE_BEATS - 1, 0);
+      begin
+        wait (in_accepted >= accepted_before + 100);
+        #(0.1 + 0.3 * SCAN_PERIOD_NS);
+        core_reset_pulse(10.0 * SCAN_PERIOD_NS);
+        in_abort = 1'b1;
+      end
+    join
+    check_drain_cycle("feature beat", in_accept_high_edges);
+    send_neighbors(0, 8, 0);
+    scan_edge_watch = 1'b0;
+  endtask
+
   bit run_go;
 
   initial begin
-    int watchdog_us;
+    int  watchdog_us;
+    real reset_ns;
 
     errors = 0;
     run_go = 1'b0;
@@ -1576,7 +1672,6 @@ module plover_tile_tb;
     nbr_valid = 1'b0;
     ring_in_data = '0;
     ring_in_valid = 1'b0;
-    test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
     in_abort = 1'b0;
@@ -1584,6 +1679,7 @@ module plover_tile_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    test_mode = test_name == "scan_clock";
     if (!$value$plusargs("watchdog_us=%d", watchdog_us))
       watchdog_us = 400;
 
@@ -1596,19 +1692,21 @@ module plover_tile_tb;
       end
     join_none
 
-    // reset_min starts from both resets at their minimum length
-    #(test_name == "reset_min" ? RESET_MIN_NS : 50.0);
+    // reset_min starts from both resets at their minimum length, and test mode needs 8 scan_clk periods
+    reset_ns = test_name == "reset_min" ? RESET_MIN_NS : test_mode ? 10.0 * SCAN_PERIOD_NS : 50.0;
+    #(reset_ns);
     ring_rst_n = 1'b1;
     #(test_name == "reset_min" ? 0.0 : 7.3);
     rst_n = 1'b1;
     core_release_time = $realtime;
     note($sformatf("run %s, seed %0d, clk %0.3f ns", test_name, seed, clk_period_ns));
-    wait_core_ready();
+    if (!test_mode)
+      wait_core_ready();
     run_go = 1'b1;
   end
 
   task automatic finish_run();
-    repeat (20) @(posedge clk);
+    repeat (20) @(posedge core_clock);
     check_ring_quiet("end of run");
     if (collect_active || expected_next != expected_end)
       fail("result collection left open");
@@ -1711,9 +1809,17 @@ module plover_tile_tb;
 
   initial begin
     wait (run_go);
+    if (test_name == "scan_clock") begin
+      run_scan_clock();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
     case (test_name)
       "workload", "two_layer", "stalls", "core_reset", "ring_reset", "reset_min", "refusal", "requant",
-      "ring", "bist", "bist_stuck": ;
+      "ring", "bist", "bist_stuck", "scan_clock": ;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         $display("BENCH FAIL");
