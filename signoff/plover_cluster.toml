@@ -26,3 +26,23 @@ sdc = ["constraints/plover_cluster.mbist.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
+
+# the cluster's port budgets, from the plan's split of the period
+[[timing.port]]
+name = "st_stall"
+input_pct = [0, 35]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "st_req"
+output_pct = [0, 85]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
