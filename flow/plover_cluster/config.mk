@@ -60,6 +60,7 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/place_stall.tcl
+export PRE_RESIZE_TCL = $(PLOVER_ROOT)/flow/lib/free_test_ports.tcl
 export POST_RESIZE_TCL = $(CLUSTER_FLOW)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,129 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+# clusters
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "plover_cluster"} {
+    lappend clusters [$inst getName]
+  }
+}
+set clusters [lsort -dictionary $clusters]
+if {[llength $clusters] != 4} {
+  utl::error FLW 901 "expected four plover_cluster instances, found [llength $clusters]"
+}
+
+set cluster_master [[$block findInst [lindex $clusters 0]] getMaster]
+set cluster_width [expr {[$cluster_master getWidth] / double($dbu)}]
+set cluster_height [expr {[$cluster_master getHeight] / double($dbu)}]
+
+# macro origins start from a common multiple of the m5 track and the site width
+set column_grid 0.432
+set row_grid 0.27
+set west_x [expr {ceil(($core_x0 + $::env(TILE_IO_COLUMN)) / $column_grid) * $column_grid}]
+set south_y $core_y0
+
+# east and north clusters flush with the core, so the rounding of the outline goes into the channel and the spine
+# the east ones start a track inside, since place_macro may move them up to a track to bring their pins on track
+set east_x [expr {$core_x1 - $cluster_width - 0.048}]
+set north_y [expr {floor(($core_y1 - $cluster_height) / $row_grid + 1e-6) * $row_grid}]
+set cluster_places [list \
+  [list $west_x $north_y R0] \
+  [list $east_x $north_y MY] \
+  [list $west_x $south_y MX] \
+  [list $east_x $south_y R180]]
+foreach name $clusters place $cluster_places {
+  lassign $place x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+# place_macro puts the pins on track, so the spine and channel are taken from where the clusters landed
+set north_west [[$block findInst [lindex $clusters 0]] getBBox]
+set south_east [[$block findInst [lindex $clusters 3]] getBBox]
+if {[$south_east xMax] > [$core xMax] || [$north_west yMax] > [$core yMax]} {
+  utl::error FLW 902 "clusters of [format %.3f $cluster_width] x [format %.3f $cluster_height] um do not fit the core; widen DIE_AREA"
+}
+set spine_y0 [expr {[$south_east yMax] / double($dbu)}]
+set spine_y1 [expr {[$north_west yMin] / double($dbu)}]
+set spine_centre_y [expr {($spine_y0 + $spine_y1) / 2.0}]
+set channel_x0 [expr {[$north_west xMax] / double($dbu)}]
+set channel_x1 [expr {[$south_east xMin] / double($dbu)}]
+set channel_centre_x [expr {($channel_x0 + $channel_x1) / 2.0}]
+
+# sram origins sit on a common multiple of the row and the m4 track, so their m4 pins land on track
+set sram_grid 2.16
+
+# weight srams back to back at the spine centre, pins facing away from each other
+set weight_srams {}
+set list_srams {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 { lappend weight_srams [$inst getName] }
+    fakeram7_2048x39 { lappend list_srams [$inst getName] }
+  }
+}
+set weight_srams [lsort -dictionary $weight_srams]
+if {[llength $weight_srams] != 2 || [llength $list_srams] != 1} {
+  utl::error FLW 903 "expected two weight srams and one neighbor-list sram, found [llength $weight_srams] and [llength $list_srams]"
+}
+
+set weight_master [[$block findInst [lindex $weight_srams 0]] getMaster]
+set weight_width [expr {[$weight_master getWidth] / double($dbu)}]
+set weight_height [expr {[$weight_master getHeight] / double($dbu)}]
+set weight_y [expr {round(($spine_centre_y - $weight_height / 2.0) / $sram_grid) * $sram_grid}]
+set weight_x0 [expr {round(($channel_centre_x - $::env(TILE_SRAM_GAP) / 2.0 - $weight_width) / $column_grid) * $column_grid}]
+set weight_x1 [expr {$weight_x0 + $weight_width + $::env(TILE_SRAM_GAP)}]
+place_macro -macro_name [lindex $weight_srams 0] -location [list $weight_x0 $weight_y] -orientation R0
+place_macro -macro_name [lindex $weight_srams 1] -location [list $weight_x1 $weight_y] -orientation MY
+
+# neighbor-list sram in the west column, pins facing the spine
+set list_master [[$block findInst [lindex $list_srams 0]] getMaster]
+set list_width [expr {[$list_master getWidth] / double($dbu)}]
+set list_height [expr {[$list_master getHeight] / double($dbu)}]
+set list_x [expr {floor(($channel_x0 - $cluster_width - $::env(TILE_LIST_GAP) - $list_width) / $column_grid) * $column_grid}]
+set list_y [expr {round(($spine_centre_y - $list_height / 2.0) / $sram_grid) * $sram_grid}]
+if {$list_x < $core_x0 + 2.0} {
+  utl::error FLW 904 "the west column is too narrow for the neighbor-list sram"
+}
+place_macro -macro_name [lindex $list_srams 0] -location [list $list_x $list_y] -orientation MY
+
+# hold the macros
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# reserved m7 bands for the chip's north-south buses
+# each period of the core width keeps its first two thirds for the tile's straps and wires and gives the last third to the chip
+set m7 [$tech findLayer M7]
+set band_period [expr {($core_x1 - $core_x0) / $::env(TILE_M7_BANDS)}]
+for {set band 0} {$band < $::env(TILE_M7_BANDS)} {incr band} {
+  set x0 [expr {round(($core_x0 + ($band + 2.0 / 3.0) * $band_period) * $dbu)}]
+  set x1 [expr {round(($core_x0 + ($band + 1.0) * $band_period) * $dbu)}]
+  odb::dbObstruction_create $block $m7 $x0 [$core yMin] $x1 [$core yMax]
+}
+
+# streams, neighbor link, clock and reset on the west edge within the spine, on m6 so they pass over the neighbor-list sram
+set west_pins [get_ports {in_axis_* out_axis_* nbr_* clk rst_n}]
+set_io_pin_constraint -pin_names $west_pins -region [format "left:%.3f-%.3f" [expr {$spine_y0 + 2.0}] [expr {$spine_y1 - 2.0}]]
+
+# ring, clocks and test controls on the south edge in the channel between the south clusters
+set channel_pins [get_ports {ring_* scan_clk scan_en test_mode}]
+set_io_pin_constraint -pin_names $channel_pins -region [format "bottom:%.3f-%.3f" [expr {$channel_x0 + 1.0}] [expr {$channel_x1 - 1.0}]]
+
+# scan chain ports on the south edge of the west column
+set chain_pins [get_ports {scan_in[*] scan_out[*]}]
+set_io_pin_constraint -pin_names $chain_pins -region [format "bottom:%.3f-%.3f" [expr {$core_x0 + 1.0}] [expr {[$north_west xMin] / double($dbu) - 2.0}]]
+
+place_pins -hor_layers M6 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
+  -exclude top:* -exclude right:*
+
+utl::info FLW 905 [format "spine %.2f to %.2f um, channel %.2f to %.2f um, m7 band period %.3f um" \
+  $spine_y0 $spine_y1 $channel_x0 $channel_x1 $band_period]
