@@ -148,7 +148,7 @@ tile's testbench.
      - A packet is exactly two words with ``valid`` low between packets, a
        run of another length is discarded, and after a ring reset input is
        ignored until ``valid`` has been low for a cycle.
-     - bench run ``ring_reset``
+     - bench runs ``ring`` and ``ring_reset``
 
 The review of the first architecture also corrected the cluster pin layer to
 M5, the vertical layer that crosses the spine edge, since M4 and M6 are

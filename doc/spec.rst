@@ -404,7 +404,15 @@ from clock to output at SS. The remainder needs 35% because the clock gate's
 enable setup is 44 to 52 ps and its clock pin can arrive 44 to 73 ps before
 the launching flop's, before the 28 ps uncertainty and 5% OCV are counted.
 The clock gates in the top take their enable from the OR within the 20% and
-30% legs together.
+30% legs together. In the cluster's constraints ``st_stall`` arrives at 35%
+of the period, after the first two legs, and ``st_req`` must leave by 15%.
+
+The exact ``st_req`` rule, the FIFO depth against the credit count, the
+credit timing and the arbitration order are checked by Murphi models of
+the gather protocol and the stall pipeline, written alongside the RTL. The
+document
+"Gather protocol and stall models" gives the models, what they check and what they
+leave out, and each counterexample found there is a case for the bench.
 
 Loads, layers and busy
 ----------------------
@@ -742,47 +750,38 @@ and IR results that rest on them are estimates too.
 Sizes and margins
 -----------------
 
+The plan sized the cluster at about 28,000 cells and the top at about
+15,000. The first synthesis of the full RTL at LANES = 32 (flat Yosys with
+the adder map off and ABC skipped, LVT first with SLVT allowed, commit
+5a92217) counts more, and the planned sizes are corrected to it. LANES
+stays 32, since only 32 meets the workload.
+
 .. list-table:: Cells
    :header-rows: 1
 
-   * - unit
-     - cells
-   * - 32 lanes
-     - about 16,000
-   * - edge former and gather FIFO
-     - about 2,500
-   * - bank controller
-     - about 1,400
-   * - port registers
-     - about 700
-   * - memory BIST
-     - about 800
-   * - requantizer
-     - about 600
-   * - control
-     - about 500
-   * - remainder, not broken down
-     - about 5,500
+   * - level
+     - planned
+     - first synthesis
+     - placed, with scan flops and repair
    * - cluster
      - about 28,000
-   * - crossbar and its registers
-     - about 4,000
-   * - weight pipeline
-     - about 600
-   * - streams
-     - about 1,500
-   * - dispatchers
-     - about 1,500
-   * - ring and crossing
-     - about 800
-   * - memory BIST
-     - about 600
-   * - remainder, including the sequencer, neighbor loader and registers
-     - about 6,000
-   * - top
+     - 52,447
+     - 55,591
+   * - top (spine)
      - about 15,000
+     - 18,199
+     - 20,113, plus 9,279 taps
    * - tile, four clusters and the top
      - about 127,000
+     - 227,987
+     - 242,477
+
+Most of the difference is expected in the lanes, whose multipliers and
+32-bit adders and comparators are mapped without ABC for speed at 943 ps. A
+trial mapping of the cluster with ABC put the 32 lanes at about 31,000 of
+37,332 cells. The flat netlist gives no breakdown by unit. Both levels stay inside the
+specification's cell limits (56,000 and 30,000, with 1.5 times that allowed
+at synthesis).
 
 The tile has 19 SRAMs: 16 in the clusters, 2 weight SRAMs and the
 neighbor-list SRAM.
@@ -795,10 +794,19 @@ neighbor-list SRAM.
      - value
      - derivation
    * - cluster outline
-     - set at the first synthesis
-     - core area = (standard-cell area + 4 x 1,404.5 um²) / 0.54, at the
-       specification's 54% utilization. The starting outline of 140 x 135 um
-       holds 4,588 um² of standard cells.
+     - core 154.926 x 149.04 um, die 157.086 x 151.2 um
+     - the first synthesis has 6,397.8 um² of standard cells and
+       5,617.9 um² of SRAMs (4 x 16.72 x 84 um); swapping its 6,199 flops
+       for scan flops adds 451.9 um², for 12,467.7 um². At the
+       specification's 54% this needs 23,088 um² of core, which at the
+       plan's aspect ratio is 552 rows of 2,869 sites. A 1.08 um margin
+       gives the die. The placed database measures 54.7%, taps and repair
+       buffers included.
+   * - tile outline
+     - die 356.4 x 399.6 um
+     - the 30 um west column, two clusters and the 10 um channel across;
+       two clusters and the 95 um spine up; rounded to the M5 track, the
+       site and the row, in a 1.08 um margin
    * - cluster pins
      - 735, about 740
      - ``wt_`` 276, ``bk_`` 269, ``gd_`` 130, ``cfg_`` 30, scan and test 18,

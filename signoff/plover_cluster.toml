@@ -27,6 +27,11 @@ sdc = ["constraints/plover_cluster.mbist.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# the neighbor-list sram is in the tile's part of the bench, not in the cluster
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.v"]
+
 # the cluster's port budgets, from the plan's split of the period
 [[timing.port]]
 name = "st_stall"
