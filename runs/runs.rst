@@ -1,0 +1,70 @@
+Plover-ECU runs
+===============
+
+Every run of the flow that decided something is listed here, failed ones
+too. Timing is setup at SS (0.63 V, 100 C) in the functional mode, with 5%
+OCV, 28 ps uncertainty, scan flops and clock gates in, and ideal clocks
+until a tree is built. Placed figures come from the flow's own report with
+placement parasitics, not from ``signoff``. Hold, global-route overflow and
+DRC are not measured before the clock tree and routing, and stand as "not
+run". SRAM timing rests on the kit's typical-only abstract model, so every
+figure here is an estimate until sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 10 14 10 9 8 8 9 7 18
+
+   * - run
+     - level
+     - commit
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - c1
+     - cluster
+     - before 5a92217
+     - placed
+     - -65
+     - not kept
+     - not run
+     - not run
+     - not run
+     - 52,447 cells at synthesis
+   * - c2
+     - cluster
+     - before 5a92217
+     - placed
+     - +1.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 55,578 cells, 54.7%
+   * - c3
+     - cluster
+     - 5a92217
+     - placed
+     - +28.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 55,591 cells, 12,623 um² (55%)
+   * - t1
+     - tile
+     - before 9a040b1
+     - placed
+     - +65.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 20,113 spine cells, die 356.4 x 399.6 um
+
+Records: ``cluster_place.rst`` (c1 to c3) and ``tile_place.rst`` (t1).
+The layout pictures are ``plover_cluster_place.png`` (c2) and
+``plover_tile_place.png`` (t1).
