@@ -1,4 +1,4 @@
-Cluster placement, runs c1 to c3
+Cluster placement, runs c1 to c4
 ================================
 
 The cluster was synthesized flat (52,447 cells, 12,015.7 um² with the four
@@ -75,6 +75,23 @@ tree and routing are in.
      - +28.0
      - 0
      - ``g_lane[28].u_lane.product[16]``
+   * - c4
+     - +21.3
+     - 0
+     - lane product, as in c3
+
+c4: test ports buffered
+-----------------------
+
+Run t1 showed the cluster's ``scan_en`` with no buffer tree. Commit 9a040b1
+frees ``scan_en`` and ``test_mode`` from their functional case analysis for
+the resizer. c4 then met with WNS +21.3 ps, TNS 0, 56,079 cells and 55.2%
+utilization; the 488 added cells are mostly the new ``scan_en`` buffers.
+repair_design built them as a chain 33 buffers deep rather than a tree,
+which the 10 ns shift period tolerates but which is left as an open item
+for the clock and scan stage. The floorplan check's trace of ``SE`` back
+to ``scan_en`` stopped at 32 levels and failed on every flop in CI; it now
+follows up to 64.
 
 Not checked in these runs: hold, the clock tree's slew below the stall
 gates (the ICGx1 gates drive 33 to 35 flops and reach 221 to 235 ps of slew

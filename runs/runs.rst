@@ -65,6 +65,27 @@ figure here is an estimate until sign-off.
      - not run
      - 20,113 spine cells, die 356.4 x 399.6 um
 
-Records: ``cluster_place.rst`` (c1 to c3) and ``tile_place.rst`` (t1).
+   * - c4
+     - cluster
+     - 9a040b1
+     - placed
+     - +21.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 56,079 cells, 55.2%
+   * - t2
+     - tile
+     - 9a040b1
+     - placed
+     - +65.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 20,113 spine cells, on the views of c4
+
+Records: ``cluster_place.rst`` (c1 to c4) and ``tile_place.rst`` (t1, t2).
 The layout pictures are ``plover_cluster_place.png`` (c2) and
 ``plover_tile_place.png`` (t1).

@@ -1,5 +1,5 @@
-Tile placement, run t1
-======================
+Tile placement, runs t1 and t2
+==============================
 
 The tile was synthesized with the cluster as a black box (18,199 spine
 cells, 13.4% SLVT) and placed with the cluster's abstract and timing model
@@ -31,3 +31,8 @@ Found and left for the next runs:
   neighbor-list SRAM (PDN-0195).
 * The stock clock tree put a BUFx12 under every one of the 12 stall gates in
   a trial, and hung the four clusters and three SRAMs on one macro tree.
+
+Run t2 (commit 9a040b1) placed the tile again on the views of the cluster's
+run c4, with the cluster's ``scan_en`` buffered. Setup met with the same
+WNS, +65.3 ps, and the floorplan check passed every rule, the scan rule
+included (4,263 spine scan flops, ``SE`` on ``scan_en``).

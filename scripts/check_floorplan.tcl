@@ -249,9 +249,10 @@ proc check_cluster_scan {} {
   puts "scan: $scan_flops scan flops, SE on scan_en; chains are not stitched at this stage and are not checked"
 }
 
-# the net behind a chain of buffers
+# the net behind a chain of buffers; repair_design buffers scan_en as a chain over 30 deep,
+# so the search stops only at 64 levels
 proc buffered_source {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {

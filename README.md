@@ -17,19 +17,19 @@ the slow corner; the clock trees, routing, GDS and the first whole
 
 ## Targets
 
-Figures are from commit 5a92217 for the cluster (run c3) and from the tile's
-placement run t1, listed in [runs/runs.rst](runs/runs.rst); the bench figures
-are from `signoff run --only bench` at commit f4031cc. Placed timing uses
+Layout figures are from commit 9a040b1 (runs c4 and t2 in
+[runs/runs.rst](runs/runs.rst)); the bench figures are from
+`signoff run --only bench` at commit edaebc0. Placed timing uses
 placement parasitics and ideal clocks, and every SRAM timing rests on the
 kit's typical-only abstract model, so these are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | cluster +28.0 ps, tile +65.3 ps, placed | open: not routed |
+| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | cluster +21.3 ps, tile +65.3 ps, placed | open: not routed |
 | hold at SS and FF | slack >= 0 | not measured | open |
 | static IR drop at 1.25x peak power | <= 3% per rail (0.6% cluster, 1.8% tile at 1x) | not measured | open |
 | SLVT share | <= 35% of cells | cluster 17.9% and spine 13.4% at synthesis | open: no placed measurement by own script |
-| cluster utilization at RTL freeze | 54% | 54.7% placed | open: RTL not frozen |
+| cluster utilization at RTL freeze | 54% | 54.0% of core at synthesis with scan flops, 55.2% placed | open: RTL not frozen |
 | channels between clusters | <= 12 um | 9.996 um | met at placement |
 | gather latency, no bank conflict | <= 9 cycles | 7 | met (bench) |
 | workload, 16 points a cluster | <= 35,200 cycles | 34,934 | met (bench) |
