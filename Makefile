@@ -111,3 +111,110 @@ tile-check:
 tile-image:
 	TILE_DB=$(TILE_RESULTS)/3_place.odb TILE_IMAGE=$(CURDIR)/runs/plover_tile_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash flow/plover_tile/image.tcl
+
+
+# own checks
+OWN_WORK = $(CURDIR)/$(BUILD)/owncheck
+OWN_OPENROAD = openroad -exit -no_init -no_splash
+IVERILOG ?= iverilog
+VVP ?= vvp
+
+.PHONY: cluster-vt tile-vt vt-selftest xcheck-rtl xcheck-netlist xcheck-selftest
+
+# threshold flavors on the most advanced database of a results folder
+define vt_check
+	@database=""; \
+	for stage in 6_final 5_route 4_cts 3_place; do \
+	  if [ -z "$$database" ] && [ -f $(1)/$$stage.odb ]; then database=$(1)/$$stage.odb; fi; \
+	done; \
+	if [ -z "$$database" ]; then echo "FAIL vt: no placed database in $(1)"; exit 1; fi; \
+	echo "stage: $$(basename $$database .odb)"; \
+	VT_DB=$$database $(OWN_OPENROAD) scripts/check_vt_share.tcl
+endef
+
+cluster-vt:
+	$(call vt_check,$(CLUSTER_RESULTS))
+
+tile-vt:
+	$(call vt_check,$(TILE_RESULTS))
+
+VT_CASE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
+	asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+
+# the share check against a missing database and a placement with two SLVT cells in three
+vt-selftest:
+	@mkdir -p $(OWN_WORK)
+	@if VT_DB=$(OWN_WORK)/missing.odb $(OWN_OPENROAD) scripts/check_vt_share.tcl > $(OWN_WORK)/vt_missing.log 2>&1; then \
+	  echo "FAIL vt-selftest: the check passed without a database"; exit 1; \
+	fi; \
+	echo "ok   missing database: $$(grep -m1 '^FAIL vt:' $(OWN_WORK)/vt_missing.log)"
+	@printf 'read_lef %s\n' $(VT_CASE_LEFS) > $(OWN_WORK)/vt_case.tcl
+	@printf 'read_def tests/cases/vt_slvt_majority.def\nwrite_db $(OWN_WORK)/vt_slvt_majority.odb\n' >> $(OWN_WORK)/vt_case.tcl
+	@$(OWN_OPENROAD) $(OWN_WORK)/vt_case.tcl > $(OWN_WORK)/vt_case.log 2>&1 || \
+	  { echo "FAIL vt-selftest: case not built, see $(OWN_WORK)/vt_case.log"; exit 1; }
+	@if VT_DB=$(OWN_WORK)/vt_slvt_majority.odb $(OWN_OPENROAD) scripts/check_vt_share.tcl > $(OWN_WORK)/vt_case_check.log 2>&1; then \
+	  echo "FAIL vt-selftest: the check passed on tests/cases/vt_slvt_majority.def"; exit 1; \
+	fi; \
+	grep -q '^FAIL vt: SLVT is' $(OWN_WORK)/vt_case_check.log || \
+	  { echo "FAIL vt-selftest: no share violation in $(OWN_WORK)/vt_case_check.log"; exit 1; }; \
+	echo "ok   slvt majority: $$(grep -m1 '^FAIL vt:' $(OWN_WORK)/vt_case_check.log)"
+
+XCHECK_RTL = $(wildcard rtl/*.sv)
+XCHECK_NETLIST ?= $(TILE_RESULTS)/1_2_yosys.v $(CLUSTER_RESULTS)/1_2_yosys.v
+XCHECK_SRAMS = $(wildcard tb/models/*.v)
+XCHECK_KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+XCHECK_CELLS = $(OWN_WORK)/cells/asap7_L.v $(OWN_WORK)/cells/asap7_SL.v $(OWN_WORK)/cells/asap7_R.v
+
+.PHONY: xcheck-kit
+
+# the kit ships RVT models only, so the other flavors are renamed copies made afresh in the build folder
+$(OWN_WORK)/cells/asap7_%.v: xcheck-kit
+	@test -n "$(XCHECK_KIT_MODELS)" || { echo "FAIL xcheck: no kit Verilog under $(FLOW_HOME)/platforms/asap7"; exit 1; }
+	@mkdir -p $(@D)
+	@sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(XCHECK_KIT_MODELS) > $@.new
+	@mv $@.new $@
+
+xcheck-kit:
+
+# compile: name, sources, cell models, defines
+define xcheck_compile
+	@command -v $(IVERILOG) > /dev/null || { echo "FAIL xcheck $(1): $(IVERILOG) not found"; exit 1; }
+	@test -n "$(XCHECK_SRAMS)" || { echo "FAIL xcheck $(1): no SRAM models in tb/models"; exit 1; }
+	@$(IVERILOG) -g2012 $(4) -s reset_xcheck_tb -o $(OWN_WORK)/$(1).vvp tests/reset_xcheck_tb.sv $(2) $(XCHECK_SRAMS) \
+	  $(addprefix -l ,$(3)) > $(OWN_WORK)/$(1).compile.log 2>&1 || \
+	  { grep -v '^.*: sorry:' $(OWN_WORK)/$(1).compile.log | head -5; echo "FAIL xcheck $(1): not compiled, see $(OWN_WORK)/$(1).compile.log"; exit 1; }
+endef
+
+# run: passes on a clean end with no unknown output and no failed assertion
+define xcheck_run
+	@$(VVP) -n $(OWN_WORK)/$(1).vvp > $(OWN_WORK)/$(1).log 2>&1; status=$$?; \
+	grep '^XCHECK' $(OWN_WORK)/$(1).log | head -12; \
+	if [ $$status -ne 0 ] || ! grep -qx 'XCHECK PASS' $(OWN_WORK)/$(1).log || grep -q '^\(ERROR\|FATAL\)' $(OWN_WORK)/$(1).log; then \
+	  echo "FAIL xcheck $(1): see $(OWN_WORK)/$(1).log"; exit 1; \
+	fi
+endef
+
+xcheck-rtl: $(OWN_WORK)/cells/asap7_L.v
+	$(call xcheck_compile,rtl,$(XCHECK_RTL),$(OWN_WORK)/cells/asap7_L.v,)
+	$(call xcheck_run,rtl)
+
+xcheck-netlist: $(XCHECK_CELLS)
+	@test -n "$(strip $(XCHECK_NETLIST))" || { echo "FAIL xcheck netlist: XCHECK_NETLIST is empty"; exit 1; }
+	@for netlist in $(XCHECK_NETLIST); do \
+	  [ -f $$netlist ] || { echo "FAIL xcheck netlist: no $$netlist"; exit 1; }; \
+	  echo "netlist: $$netlist"; \
+	done
+	$(call xcheck_compile,netlist,$(XCHECK_NETLIST),$(XCHECK_CELLS),)
+	$(call xcheck_run,netlist)
+
+# a tile whose in_axis_tready comes from a register that nothing sets must fail, on that port alone
+xcheck-selftest: $(OWN_WORK)/cells/asap7_L.v
+	$(call xcheck_compile,selftest,tests/cases/xcheck_undriven_tready.sv $(XCHECK_RTL),$(OWN_WORK)/cells/asap7_L.v,-DXCHECK_DUT=plover_tile_undriven_tready)
+	@if $(VVP) -n $(OWN_WORK)/selftest.vvp > $(OWN_WORK)/selftest.log 2>&1; then \
+	  echo "FAIL xcheck-selftest: the bench passed with an undriven in_axis_tready"; exit 1; \
+	fi; \
+	if ! grep -q '^XCHECK: in_axis_tready = ' $(OWN_WORK)/selftest.log || grep '^XCHECK: [a-z_]* = ' $(OWN_WORK)/selftest.log | grep -qv '^XCHECK: in_axis_tready = '; then \
+	  echo "FAIL xcheck-selftest: the bench did not fail on in_axis_tready alone, see $(OWN_WORK)/selftest.log"; exit 1; \
+	fi; \
+	echo "ok   undriven in_axis_tready: $$(grep -m1 '^XCHECK: in_axis_tready' $(OWN_WORK)/selftest.log)"; \
+	echo "     $$(grep '^XCHECK: [0-9]' $(OWN_WORK)/selftest.log)"

@@ -261,7 +261,8 @@ order ``n`` = 0, 1, ... and, for each ``n``, clusters ``k`` = 0 to 3. The
 stream honours backpressure at any length without stalling the lanes, since
 the results wait in the output half until sent. ``out_axis_tvalid`` is low in
 core reset and, once high, stays high with its data unchanged until the beat
-is taken.
+is taken. ``out_axis_tdata`` is undefined while ``out_axis_tvalid`` is low;
+``out_axis_tuser`` and ``out_axis_tlast`` are always defined after reset.
 
 Neighbor link (``nbr_``)
 ------------------------

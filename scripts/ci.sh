@@ -44,6 +44,9 @@ signoff_step() {
 step model python3 model/plover_model.py || status=1
 step cases bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat tests/cases' || status=1
 
+# four-state reset check on the RTL, and the own checks against their bad cases
+step xcheck make xcheck-rtl xcheck-selftest || status=1
+
 # function at both levels, beside the cluster's placement
 signoff_step tile_function signoff/plover_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile &
 tile_function=$!
@@ -56,6 +59,7 @@ if step cluster_place make cluster-place; then
   signoff_step cluster_early signoff/plover_cluster.toml --early $placed --out build/signoff/ci_cluster_early &
   cluster_early=$!
   step cluster_check make cluster-check || status=1
+  step cluster_vt make cluster-vt vt-selftest || status=1
   wait $cluster_early || status=1
 else
   status=1
