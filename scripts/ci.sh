@@ -48,7 +48,7 @@ step cases bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat te
 step xcheck make xcheck-rtl xcheck-selftest || status=1
 
 # function at both levels, beside the cluster's placement
-signoff_step tile_function signoff/plover_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile &
+signoff_step tile_function signoff/plover_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile &
 tile_function=$!
 signoff_step cluster_function signoff/plover_cluster.toml --only lock,design,bench,mutants --out build/signoff/ci_cluster &
 cluster_function=$!

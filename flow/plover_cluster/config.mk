@@ -65,3 +65,16 @@ export POST_RESIZE_TCL = $(CLUSTER_FLOW)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
+
+# clock tree, after stitching the scan chains by location
+export PLOVER_ROOT CLUSTER_FLOW
+export SCAN_CHAINS = clk 0 8
+export PRE_CTS_TCL = $(CLUSTER_FLOW)/cts.tcl
+export POST_CTS_TCL = $(CLUSTER_FLOW)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
+# the limit is 60 ps at typical; the gates are sized at the slow corner with room for routed wire
+export CLOCK_GATE_SLEW = 50
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
