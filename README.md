@@ -28,7 +28,7 @@ kit's typical-only abstract model, so these are estimates.
 | setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | cluster +21.3 ps, tile +65.3 ps, placed | open: not routed |
 | hold at SS and FF | slack >= 0 | not measured | open |
 | static IR drop at 1.25x peak power | <= 3% per rail (0.6% cluster, 1.8% tile at 1x) | not measured | open |
-| SLVT share | <= 35% of cells | cluster 17.9% and spine 13.4% at synthesis | open: no placed measurement by own script |
+| SLVT share | <= 35% of cells | cluster 12.4%, spine 4.3%, placed (`make cluster-vt`, `make tile-vt`) | met at placement |
 | cluster utilization at RTL freeze | 54% | 54.0% of core at synthesis with scan flops, 55.2% placed | open: RTL not frozen |
 | channels between clusters | <= 12 um | 9.996 um | met at placement |
 | gather latency, no bank conflict | <= 9 cycles | 7 | met (bench) |
@@ -70,13 +70,18 @@ KLayout, Python 3 with docutils, and `rumur` for `make model`.
 
 Closed: the specification and interface manual; the RTL of every unit at
 LANES = 32; the bench's twelve runs, passing under `signoff` at both levels;
-mutants (28 of 30 caught, 18 of 20 in control logic); the Murphi models;
-constraints for all four modes at both levels; both levels placed with setup
-met at SS.
+coverage (99.7% of lines, 99.3% of branches); mutants (28 of 30 caught, 18 of
+20 in control logic); the Murphi models; constraints for all four modes at
+both levels, passing `signoff --early`; both levels placed with setup met at
+SS and held to their floorplan rules; the four-state reset check on the RTL
+and the synthesized netlists.
+
+CI (`.ci/run`) took 29 minutes on 15 cores, against an aim of 20; most of it
+is the cluster's synthesis and placement.
 
 Open: scan stitching, clock trees, routing, GDS, hand-off views, IR maps, the
 whole `signoff` run at each level, and the project's own scripts for flat
-timing, scan shift, four-state reset, SLVT share and clock slew. Four
+timing, scan shift and clock slew. Four
 mutants survive (listed in the bench's record below), and RTL freeze and
 coverage are not yet declared.
 
