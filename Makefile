@@ -60,6 +60,56 @@ cluster-image:
 	  openroad -gui -no_splash flow/plover_cluster/image.tcl
 
 
+# cluster from placement to gds; a stage runs again when the stage before it or one of its own scripts changes
+CLUSTER_WORK = $(CURDIR)/$(BUILD)/flow/plover_cluster
+CLUSTER_BASE = $(CLUSTER_WORK)/results/asap7/plover_cluster/base
+CLUSTER_LOGS = $(CLUSTER_WORK)/logs/asap7/plover_cluster/base
+CLUSTER_VIEWS = $(CLUSTER_WORK)/views
+CLUSTER_REPORTS = $(CLUSTER_WORK)/reports/asap7/plover_cluster/base
+CLUSTER_REPORT = $(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/plover_cluster/report_stage.tcl
+CLUSTER_CTS_SCRIPTS = flow/lib/scan_stitch.tcl flow/lib/free_test_ports.tcl \
+  flow/plover_cluster/cts.tcl flow/plover_cluster/cts_repair.tcl flow/plover_cluster/size_clock_gates.tcl
+
+.PHONY: cluster-cts cluster-grt cluster-route cluster-finish cluster-views cluster-route-image
+
+cluster-cts: $(CLUSTER_REPORTS)/4_cts_func.rpt
+cluster-grt: $(CLUSTER_REPORTS)/5_1_grt_func.rpt
+cluster-route: $(CLUSTER_REPORTS)/5_route_func.rpt
+cluster-finish: $(CLUSTER_REPORTS)/6_final_func.rpt
+cluster-views: $(CLUSTER_VIEWS)/plover_cluster.lef
+
+$(CLUSTER_BASE)/4_cts.odb: $(CLUSTER_PLACED) $(CLUSTER_CTS_SCRIPTS)
+	$(CLUSTER_ORFS) do-cts
+
+$(CLUSTER_BASE)/5_1_grt.odb: $(CLUSTER_BASE)/4_cts.odb flow/plover_cluster/global_route.tcl
+	$(CLUSTER_ORFS) do-5_1_grt
+
+$(CLUSTER_BASE)/5_route.odb: $(CLUSTER_BASE)/5_1_grt.odb
+	$(CLUSTER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(CLUSTER_BASE)/6_final.odb: $(CLUSTER_BASE)/5_route.odb
+	$(CLUSTER_ORFS) do-finish
+	$(CLUSTER_ORFS) do-gds
+
+# timing, clock, scan, area and routing figures of a stage
+$(CLUSTER_REPORTS)/%_func.rpt: $(CLUSTER_BASE)/%.odb flow/plover_cluster/report_stage.tcl
+	$(CLUSTER_REPORT) REPORT_STAGE=$* REPORT_MODE=func RUN_LOG_NAME_STEM=$*_report_func
+
+# one corner a session, since several loaded give every view the slow clock-to-output
+$(CLUSTER_VIEWS)/plover_cluster.lef: $(CLUSTER_BASE)/6_final.odb flow/plover_cluster/views.tcl
+	mkdir -p $(CLUSTER_VIEWS)
+	for corner in slow typical fast; do \
+	  $(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/plover_cluster/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(CLUSTER_VIEWS) || exit 1; \
+	done
+	cp $(CLUSTER_BASE)/6_final.v $(CLUSTER_VIEWS)/plover_cluster.v
+	cp $(CLUSTER_BASE)/6_final.spef $(CLUSTER_VIEWS)/plover_cluster.spef
+
+cluster-route-image:
+	CLUSTER_DB=$(CLUSTER_BASE)/6_final.odb CLUSTER_IMAGE=$(CURDIR)/runs/plover_cluster_route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash flow/plover_cluster/image.tcl
+
+
 # tile flow
 TILE_WORK = $(CURDIR)/$(BUILD)/flow/plover_tile
 TILE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -70,7 +120,7 @@ TILE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 TILE_RESULTS = $(TILE_WORK)/results/asap7/plover_tile/base
 CLUSTER_RESULTS = $(CURDIR)/$(BUILD)/flow/plover_cluster/results/asap7/plover_cluster/base
 
-.PHONY: tile-cluster-views tile-synth tile-floorplan tile-place tile-check tile-image
+.PHONY: tile-cluster-views tile-synth tile-netlist tile-floorplan tile-place tile-check tile-image
 
 # the cluster's views come from its most advanced database; files that did not change keep their dates,
 # so the tile is not synthesized again for nothing
@@ -84,18 +134,22 @@ tile-cluster-views:
 	fi; \
 	if [ -z "$$database" ]; then echo "no cluster database in $(CLUSTER_RESULTS)"; exit 1; fi; \
 	mkdir -p $(TILE_WORK)/cluster/new; \
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/plover_tile/cluster_views.tcl RUN_LOG_NAME_STEM=cluster_views_$$corner \
 	    CLUSTER_DB=$$database CLUSTER_CORNER=$$corner CLUSTER_VIEWS=$(TILE_WORK)/cluster/new \
 	    CLUSTER_SDC=$(CURDIR)/constraints/plover_cluster.func.sdc || exit 1; \
 	done; \
-	for view in plover_cluster.lef plover_cluster_slow.lib plover_cluster_fast.lib; do \
+	for view in plover_cluster.lef plover_cluster_slow.lib plover_cluster_typical.lib plover_cluster_fast.lib; do \
 	  cmp -s $(TILE_WORK)/cluster/new/$$view $(TILE_WORK)/cluster/$$view || cp $(TILE_WORK)/cluster/new/$$view $(TILE_WORK)/cluster/$$view; \
 	done; \
 	echo "$$database" > $(TILE_WORK)/cluster/source
 
 tile-synth:
 	$(TILE_ORFS) synth
+
+# the synthesized netlist alone, which needs no cluster views
+tile-netlist:
+	$(TILE_ORFS) do-yosys-canonicalize do-yosys
 
 tile-floorplan: tile-synth tile-cluster-views
 	$(TILE_ORFS) floorplan
@@ -110,6 +164,66 @@ tile-check:
 
 tile-image:
 	TILE_DB=$(TILE_RESULTS)/3_place.odb TILE_IMAGE=$(CURDIR)/runs/plover_tile_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash flow/plover_tile/image.tcl
+
+
+# tile from placement to gds; a stage runs again when the stage before it, one of its own scripts or the cluster's
+# timing model changes
+TILE_LOGS = $(TILE_WORK)/logs/asap7/plover_tile/base
+TILE_VIEWS = $(TILE_WORK)/views
+TILE_REPORT = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/plover_tile/report_stage.tcl
+TILE_CLUSTER_MODELS = $(TILE_WORK)/cluster/plover_cluster_slow.lib $(TILE_WORK)/cluster/plover_cluster_fast.lib
+TILE_CTS_SCRIPTS = flow/lib/scan_stitch.tcl flow/lib/free_test_ports.tcl flow/plover_tile/stall.tcl \
+  flow/plover_tile/cts.tcl flow/plover_tile/clock_trunk.tcl flow/plover_tile/cts_repair.tcl \
+  flow/plover_tile/size_clock_gates.tcl flow/plover_tile/clock_balance.tcl
+TILE_REPORTS = $(TILE_WORK)/reports/asap7/plover_tile/base
+TILE_MODES = shift capture mbist func
+
+.PHONY: tile-cts tile-grt tile-route tile-finish tile-views tile-route-image
+
+tile-cts: $(TILE_REPORTS)/4_cts_func.rpt
+tile-grt: $(TILE_REPORTS)/5_1_grt_func.rpt
+tile-route: $(TILE_REPORTS)/5_route_func.rpt
+tile-finish: $(TILE_REPORTS)/6_final_func.rpt
+tile-views: $(TILE_VIEWS)/plover_tile.lef
+
+# each stage's report in every mode, the functional one last since it stands for the whole
+$(TILE_REPORTS)/%_func.rpt: $(TILE_RESULTS)/%.odb flow/plover_tile/report_stage.tcl
+	for mode in $(TILE_MODES); do \
+	  $(TILE_REPORT) REPORT_STAGE=$* REPORT_MODE=$$mode RUN_LOG_NAME_STEM=$*_report_$$mode || exit 1; \
+	done
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_CTS_SCRIPTS) $(TILE_CLUSTER_MODELS)
+	$(TILE_ORFS) do-cts
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb flow/plover_tile/global_route.tcl
+	$(TILE_ORFS) do-5_1_grt
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# the cluster's gds goes into the merge when it exists; until then the tile's gds holds the cluster as an empty cell
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) do-gds
+
+# one corner a session, since several loaded give every view the slow clock-to-output
+$(TILE_VIEWS)/plover_tile.lef: $(TILE_RESULTS)/6_final.odb flow/plover_tile/views.tcl
+	mkdir -p $(TILE_VIEWS)
+	for corner in slow typical fast; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/plover_tile/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) || exit 1; \
+	done
+	for mode in $(TILE_MODES); do \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/plover_tile/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
+	    VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(TILE_VIEWS) || exit 1; \
+	done
+	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/plover_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/plover_tile.spef
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/plover_tile.gds
+
+tile-route-image:
+	TILE_DB=$(TILE_RESULTS)/6_final.odb TILE_IMAGE=$(CURDIR)/runs/plover_tile_route.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash flow/plover_tile/image.tcl
 
 
@@ -218,3 +332,46 @@ xcheck-selftest: $(OWN_WORK)/cells/asap7_L.v
 	fi; \
 	echo "ok   undriven in_axis_tready: $$(grep -m1 '^XCHECK: in_axis_tready' $(OWN_WORK)/selftest.log)"; \
 	echo "     $$(grep '^XCHECK: [0-9]' $(OWN_WORK)/selftest.log)"
+
+
+# scan shift
+SCAN_WORK = $(CURDIR)/$(BUILD)/scanshift
+SCAN_CLUSTER_RESULTS = $(CURDIR)/$(BUILD)/flow/plover_cluster/results/asap7/plover_cluster/base
+SCAN_SHIFT = FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) scripts/scan_shift.sh
+
+.PHONY: cluster-scan-shift tile-scan-shift scan-shift-selftest
+
+# the chains of the most advanced stitched database, traced in its netlist and flushed with a pattern and its inverse
+cluster-scan-shift:
+	@$(SCAN_SHIFT) cluster
+
+tile-scan-shift:
+	@$(SCAN_SHIFT) tile
+
+# chain 3 of a scratch copy skips one flop, so the trace and the bench must both fail on chain 3 alone
+scan-shift-selftest:
+	@mkdir -p $(SCAN_WORK)/selftest
+	@database=""; \
+	for stage in 6_final 5_route 4_cts; do \
+	  if [ -z "$$database" ] && [ -f $(SCAN_CLUSTER_RESULTS)/$$stage.odb ]; then database=$(SCAN_CLUSTER_RESULTS)/$$stage.odb; fi; \
+	done; \
+	if [ -z "$$database" ]; then echo "FAIL scan-shift-selftest: no stitched cluster database"; exit 1; fi; \
+	echo "case built from: $$database"; \
+	SCAN_DB=$$database SCAN_RECORD=$(SCAN_CLUSTER_RESULTS)/scan_chains.txt SCAN_BROKEN_DB=$(SCAN_WORK)/selftest/broken.odb \
+	  openroad -exit -no_init -no_splash tests/cases/scan_break_chain.tcl > $(SCAN_WORK)/selftest/case.log 2>&1 && \
+	  [ -f $(SCAN_WORK)/selftest/broken.odb ] || \
+	  { echo "FAIL scan-shift-selftest: case not built, see $(SCAN_WORK)/selftest/case.log"; exit 1; }; \
+	grep '^reconnect' $(SCAN_WORK)/selftest/case.log
+	@if SCAN_DB=$(SCAN_WORK)/selftest/broken.odb SCAN_RECORD=$(SCAN_CLUSTER_RESULTS)/scan_chains.txt \
+	  SCAN_WORK=$(SCAN_WORK)/selftest $(SCAN_SHIFT) cluster > $(SCAN_WORK)/selftest/check.log 2>&1; then \
+	  echo "FAIL scan-shift-selftest: the check passed on a broken chain 3"; exit 1; \
+	fi; \
+	grep -q '^FAIL scan chains: chain 3 ' $(SCAN_WORK)/selftest/check.log && \
+	  ! grep '^FAIL scan chains: ' $(SCAN_WORK)/selftest/check.log | grep -qv '^FAIL scan chains: chain 3 ' || \
+	  { echo "FAIL scan-shift-selftest: the trace did not fail on chain 3 alone, see $(SCAN_WORK)/selftest/check.log"; exit 1; }; \
+	grep -q '^SCAN chain 3: .*, [1-9][0-9]* errors$$' $(SCAN_WORK)/selftest/shift.log && \
+	  [ $$(grep -c '^SCAN chain [0-9]*: .*, 0 errors$$' $(SCAN_WORK)/selftest/shift.log) -eq 7 ] || \
+	  { echo "FAIL scan-shift-selftest: the bench did not fail on chain 3 alone, see $(SCAN_WORK)/selftest/shift.log"; exit 1; }; \
+	echo "ok   trace: $$(grep -m1 '^FAIL scan chains: chain 3 ' $(SCAN_WORK)/selftest/check.log)"; \
+	echo "ok   bench: $$(grep '^SCAN chain 3: ' $(SCAN_WORK)/selftest/shift.log)"; \
+	grep -m2 '^SCAN: chain 3 cycle' $(SCAN_WORK)/selftest/shift.log | sed 's/^/     /'

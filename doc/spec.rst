@@ -547,6 +547,28 @@ Every cluster port but ``st_req`` and ``st_stall`` is registered on both
 sides. The spine's side of each such path, including the wire across the
 abutment, is the cluster's external delay.
 
+Cluster clock tree
+^^^^^^^^^^^^^^^^^^
+
+The tree is built on the root net ``clk`` only. Its sinks are the clock
+gates and the ungated registers, and the SRAMs are added once it is built.
+No buffer is placed below a clock gate. Each gate is sized until the slew at
+its flops' clock pins is under 50 ps at SS, against the specification's
+60 ps at typical. A gate whose flops are spread too far for the largest ICG
+is split by location into two gates that share its enables.
+
+The gated flops are clocked one gate delay after their gates, so the ungated
+registers are balanced to them. The tree builder times the gates before they
+are sized and delays the register branch too much, so its delay buffers are
+removed one at a time until the mean arrivals of the two groups are within
+half a buffer delay (about 10 ps at SS).
+
+Two kinds of clock pin are clocked about one leaf buffer (about 60 ps at SS)
+early, each by a buffer of its own fed from the net above its leaf's parent.
+The SRAM inputs need 50 ps of hold at every corner and have more than 250 ps
+of setup to spare. The ``st_req`` register has 15% of the period from its
+clock to the pin, while its own input has about 200 ps to spare.
+
 Resets
 ------
 
@@ -626,6 +648,21 @@ sees.
 
 No chain may hold more than 1,000 flops. Eight chains a cluster give room for
 8,000 flops, and seven in the top for 7,000.
+
+The chains are stitched after placement. The flops of a clock domain are cut
+by x into stripes of equal count, one chain a stripe, and each chain runs up
+the west half of its stripe and back down the east half, so that both of its
+ends lie near the scan ports on the south edge. In the cluster this gives
+chains of 775 flops (chain 7 has 774). A buffer stands at each ``scan_in``
+and ``scan_out`` port, and ``scan_out`` is taken from the last flop's QN.
+
+The ASAP7 scan flop has only an inverted output, so the shift data inverts at
+every flop. A flop at position p (from 0 at ``scan_in``) holds the bit
+applied at ``scan_in`` p shifts earlier, inverted when p is odd, and a chain
+of n flops delivers at ``scan_out`` the inverse of its last flop's state. The
+stitching step writes ``scan_chains.txt`` with the databases it produces,
+listing every chain's flops in shift order with the polarity of each, for
+the shift simulation.
 
 Memory BIST
 -----------

@@ -86,6 +86,18 @@ figure here is an estimate until sign-off.
      - not run
      - 20,113 spine cells, on the views of c4
 
-Records: ``cluster_place.rst`` (c1 to c4) and ``tile_place.rst`` (t1, t2).
+   * - c5
+     - cluster
+     - c4 and the clock scripts of this commit
+     - clock tree
+     - +0.6
+     - 0
+     - SS +7.1, FF -0.2
+     - not run
+     - not run
+     - 280 clock gates, skew 76.8 ps
+
+Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2) and
+``cluster_cts.rst`` (c5).
 The layout pictures are ``plover_cluster_place.png`` (c2) and
 ``plover_tile_place.png`` (t1).

@@ -65,8 +65,8 @@ else
   status=1
 fi
 
-# tile constraints on its synthesized netlist; the tile's flow reads the placed cluster's views
-if step tile_synth make tile-cluster-views tile-synth; then
+# tile constraints on its synthesized netlist
+if step tile_synth make tile-netlist; then
   signoff_step tile_early signoff/plover_tile.toml --early build/flow/plover_tile/results/asap7/plover_tile/base/1_2_yosys.v \
     --out build/signoff/ci_tile_early || status=1
 else

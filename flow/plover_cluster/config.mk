@@ -77,4 +77,7 @@ export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
 # the limit is 60 ps at typical; the gates are sized at the slow corner with room for routed wire
 export CLOCK_GATE_SLEW = 50
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/global_route.tcl

@@ -5,6 +5,7 @@ set views $::env(CLUSTER_VIEWS)
 
 switch $corner {
   slow { set libraries [concat $::env(WC_NLDM_LIB_FILES)] }
+  typical { set libraries [concat $::env(TC_NLDM_LIB_FILES)] }
   fast { set libraries [concat $::env(BC_NLDM_LIB_FILES)] }
   default { utl::error FLW 930 "unknown corner $corner" }
 }
@@ -28,7 +29,18 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[string match "3_*" $stage] || [string match "4_*" $stage]} {
   estimate_parasitics -placement
 }
-if {[string match "4_*" $stage]} {
+
+# A placed cluster has no tree, so its clock pin would show every flop's clock pin (about 680 fF) and no insertion
+# delay, and the tile's tree would be built against neither. The session builds a tree of its own, which is not
+# saved, so that the view has a root buffer's pin and an estimated insertion delay until the cluster's own exists.
+if {[string match "3_*" $stage]} {
+  set_wire_rc -clock -layer M5
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+    -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF)
+  estimate_parasitics -placement
+  set stage "$stage with an estimated tree"
+}
+if {[string match "3_*" $stage] || [string match "4_*" $stage]} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]

@@ -73,9 +73,32 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# clock tree, after the stall or and the scan chains; chains 0 to 31 pass through the clusters
+export PLOVER_ROOT TILE_FLOW TILE_BUILD
+export SCAN_CHAINS = clk 32 7 ring_clk 39 1
+export CLUSTER_CHAINS = $(PLOVER_ROOT)/build/flow/plover_cluster/results/asap7/plover_cluster/base/scan_chains.txt
+export PRE_CTS_TCL = $(TILE_FLOW)/cts.tcl
+export POST_CTS_TCL = $(TILE_FLOW)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
+# the limit is 60 ps at typical; the gates are sized at the slow corner with room for routed wire
+export CLOCK_GATE_SLEW = 50
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route.tcl
+
+# the cluster's gds is merged when it exists; until then the cluster stays an empty cell in the tile's gds
+CLUSTER_GDS := $(PLOVER_ROOT)/build/flow/plover_cluster/results/asap7/plover_cluster/base/6_final.gds
+ifneq ($(wildcard $(CLUSTER_GDS)),)
+export ADDITIONAL_GDS = $(CLUSTER_GDS)
+else
+export GDS_ALLOW_EMPTY = fakeram.*|plover_cluster
+endif
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TILE_FLOW)/report.tcl

@@ -1,0 +1,94 @@
+source $::env(TILE_FLOW)/stall.tcl
+source $::env(PLOVER_ROOT)/flow/lib/scan_stitch.tcl
+
+# chains 0 to 31 run through the clusters; the record gives each one's cluster chain and the inversions on the way
+proc chain_inversions {net target} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq $target} {
+      return $inversions
+    }
+    set next ""
+    foreach load [$net getITerms] {
+      if {$load eq $target} {
+        return $inversions
+      }
+      if {[$load isInputSignal] && [regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} {
+        set next [$load getInst]
+      }
+    }
+    if {$next eq ""} break
+    if {[string match INV* [[$next getMaster] getName]]} {
+      incr inversions
+    }
+    set net [[$next findITerm Y] getNet]
+  }
+  return -1
+}
+
+set cluster_chains {}
+if {[file exists $::env(CLUSTER_CHAINS)]} {
+  set record [open $::env(CLUSTER_CHAINS)]
+  while {[gets $record line] >= 0} {
+    if {[regexp {^chain (\d+) clock \S+ flops (\d+) scan_out (\S+)} $line -> chain flops polarity]} {
+      dict set cluster_chains $chain "flops $flops, scan_out $polarity"
+    }
+  }
+  close $record
+}
+
+set record [open $::env(RESULTS_DIR)/scan_chains.txt a]
+puts $record "# chains through the clusters: tile chain, cluster, its chain, inversions from the tile's scan_in and to its scan_out"
+set cluster_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "plover_cluster"} {
+    lappend cluster_names [$inst getName]
+  }
+}
+foreach name [lsort -dictionary $cluster_names] {
+  set inst [$block findInst $name]
+  regexp {(\d+)$} $name -> cluster
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set tile_chain [expr {8 * $cluster + $chain}]
+    set inward [chain_inversions [[$block findBTerm "scan_in\[$tile_chain\]"] getNet] [$inst findITerm "scan_in\[$chain\]"]]
+    set outward [chain_inversions [[$inst findITerm "scan_out\[$chain\]"] getNet] [[$block findBTerm "scan_out\[$tile_chain\]"] getNet]]
+    if {$inward < 0 || $outward < 0} {
+      utl::error FLW 977 "chain $tile_chain does not pass [$inst getName] chain $chain through buffers alone"
+    }
+    set summary [expr {[dict exists $cluster_chains $chain] ? [dict get $cluster_chains $chain] : "cluster chains not stitched"}]
+    puts $record "chain $tile_chain cluster [$inst getName] chain $chain inversions $inward $outward, $summary"
+  }
+}
+close $record
+
+# clock nets route on M4 to M7, so their estimate takes M5 in place of the platform's 51 ohm/um
+set_wire_rc -clock -layer M5
+
+source $::env(TILE_FLOW)/clock_trunk.tcl
+
+# The tree builder puts every clock pin that is not a register's (srams and clock gates) on a macro tree of its own.
+# Those pins leave it and are hung on the register tree's leaves once it is built, so the gates' clock pins come as
+# late as the flops' and the srams are clocked with the logic around them.
+set ring_mux [$block findInst u_ring_clock_mux.u_select]
+if {$ring_mux eq "NULL"} {
+  utl::error FLW 978 "no ring clock mux"
+}
+set root_nets [dict create clock_spine clk [[[$ring_mux findITerm Y] getNet] getName] ring_clk]
+set ::held_clock_pins {}
+foreach inst [$block getInsts] {
+  switch -glob [[$inst getMaster] getName] {
+    fakeram* { set iterm [$inst findITerm clk] }
+    ICG* { set iterm [$inst findITerm CLK] }
+    default { continue }
+  }
+  set net_name [[$iterm getNet] getName]
+  if {[dict exists $root_nets $net_name]} {
+    dict set ::held_clock_pins [$inst getName] [list [[$iterm getMTerm] getName] [dict get $root_nets $net_name]]
+    $iterm disconnect
+  }
+}
+
+# trees on the spine branch and the ring mux only; the gated nets below the stall clock gates stay as the gates drive them
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -clk_nets [dict keys $root_nets]]
+utl::info FLW 979 "clock trees on [join [dict keys $root_nets] {, }], [dict size $::held_clock_pins] clock pins held back"
