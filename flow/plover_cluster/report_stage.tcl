@@ -21,8 +21,10 @@ switch -glob $stage {
     set parasitics "placement estimate"
   }
   5_1_* {
+    # guides read back give no parasitics, so the nets are routed again as the stage routed them
     set parasitics "global route estimate"
-    read_guides $::env(RESULTS_DIR)/route.guide
+    source $::env(CLUSTER_FLOW)/global_route.tcl
+    global_route -congestion_iterations 30
   }
   default {
     set parasitics "extracted, read for each corner"

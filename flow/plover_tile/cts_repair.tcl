@@ -41,8 +41,10 @@ source $::env(TILE_FLOW)/clock_balance.tcl
 read_sdc $::env(TILE_SDC)
 source $::env(PLOVER_ROOT)/flow/lib/free_test_ports.tcl
 
-if {![info exists ::env(TRIAL)]} { repair_timing_helper -setup }
-if {![info exists ::env(TRIAL)]} { repair_timing_helper -hold }
+# the chains' port nets are new since placement's repair
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
 
 detailed_placement
 check_placement -verbose

@@ -25,6 +25,7 @@ switch -glob $stage {
 }
 
 set report_file $::env(REPORTS_DIR)/${stage}_$mode.rpt
+close [open $report_file.paths w]
 set report [open $report_file w]
 proc say {line} {
   upvar report report

@@ -12,8 +12,8 @@ register ring. It is built in ASAP7 for 943 ps (1.06 GHz).
 ![Placed tile: four clusters around the spine, weight SRAMs at its centre, neighbor list in the west column](runs/plover_tile_place.png)
 
 The design is **not signed off**. Both levels are placed with setup met at
-the slow corner; the clock trees, routing, GDS and the first whole
-`signoff` run are the next work.
+the slow corner, and the cluster has its clock tree (run c5). Routing, GDS,
+the hand-off views and the first whole `signoff` run are the next work.
 
 ## Targets
 
@@ -79,9 +79,20 @@ and the synthesized netlists.
 CI (`.ci/run`) took 29 minutes on 15 cores, against an aim of 20; most of it
 is the cluster's synthesis and placement.
 
-Open: scan stitching, clock trees, routing, GDS, hand-off views, IR maps, the
-whole `signoff` run at each level, and the project's own scripts for flat
-timing, scan shift and clock slew. Four
+Scan chains are stitched by location within each clock domain: 8 chains of
+774 to 775 flops a cluster, 7 of 570 to 571 in the top's core domain and one
+of 270 in the ring domain. `make cluster-scan-shift` and `make
+tile-scan-shift` shift two patterns through every chain of the netlists
+written from the clock-tree databases in Icarus, and passed with no error
+(29,059 flops in 40 chains at the tile); `make scan-shift-selftest` shows the
+check failing on a broken chain.
+
+Open: the cluster's hold miss of 0.2 ps at FF after the tree; the tile's clock
+tree; routing, GDS and hand-off views of both levels; IR maps; the whole
+`signoff` run at each level; the project's own scripts for flat timing and
+clock slew on the final layout; the spine's stall OR, which took about 325 ps
+against its 189 ps share after placement; and `scan_en`, which placement
+buffers as a 33-deep chain rather than a tree. Four
 mutants survive (listed in the bench's record below), and RTL freeze and
 coverage are not yet declared.
 
