@@ -1,5 +1,5 @@
-Cluster clock tree, run c5
-==========================
+Cluster clock tree and global route, runs c5 and c6
+===================================================
 
 Run c5 continued from the placed database of c4 (commit 9a040b1, scripts
 since committed) through scan stitching and the clock tree. The chains are
@@ -44,5 +44,19 @@ groups were split to meet that target.
      - not run
      - 50.7 ps
 
-Open after this run: one hold miss of 0.2 ps at FF, global and detailed
-routing (started, not finished in this record), and the shift-mode report.
+Run c6 routed the c5 database globally with no overflow on any layer
+(M2 and M3 at 32% of their resources, M4 to M6 at 8 to 13%)::
+
+    [INFO GRT-0096] Final congestion report:
+    Total          2472878        489043           19.78%             0 /  0 /  0
+    5_1_grt, func mode, parasitics: global route estimate
+    setup slow wns    -17.2 ps  tns      -59.2 ps
+    hold  slow wns      3.6 ps  tns        0.0 ps
+    hold  fast wns     -3.2 ps  tns     -109.8 ps
+    failing endpoints at any corner: setup 5, hold 66
+
+Global-route parasitics cost 18 ps of setup against the placement estimate
+and moved 66 endpoints below the hold margin at FF. Both are within reach of
+repair after global routing; detailed routing should start only once they
+are repaired. Not done in this record: that repair, detailed routing, fill,
+GDS, views and the shift-mode report.

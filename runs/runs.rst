@@ -97,7 +97,30 @@ figure here is an estimate until sign-off.
      - not run
      - 280 clock gates, skew 76.8 ps
 
+   * - c6
+     - cluster
+     - 27d7c45
+     - global route
+     - -17.2
+     - -59.2
+     - SS +3.6, FF -3.2 (66 endpoints)
+     - 0
+     - not run
+     - 370,814 um of wire
+   * - t3
+     - tile
+     - 27d7c45, on the cluster's placed views
+     - clock tree
+     - -318.4
+     - -4,118.6
+     - SS +18.6, FF +4.3
+     - not run
+     - not run
+     - clk skew 130.7 ps at SS
+
 Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2) and
-``cluster_cts.rst`` (c5).
+``cluster_cts.rst`` (c5, c6). Run t3 is a first trial of the tile's tree; its
+setup miss was still being read when this table was written and has no
+record yet.
 The layout pictures are ``plover_cluster_place.png`` (c2) and
 ``plover_tile_place.png`` (t1).
