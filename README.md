@@ -76,8 +76,10 @@ both levels, passing `signoff --early`; both levels placed with setup met at
 SS and held to their floorplan rules; the four-state reset check on the RTL
 and the synthesized netlists.
 
-CI (`.ci/run`) took 29 minutes on 15 cores, against an aim of 20; most of it
-is the cluster's synthesis and placement.
+CI (`.ci/run`) passed at commit 27d7c45 in 25 minutes 40 seconds on 15
+cores, against an aim of 20; most of it is the cluster's synthesis and
+placement. The cluster's clock-tree and global-route figures (runs c5 and c6)
+come from the scripts of that commit.
 
 Scan chains are stitched by location within each clock domain: 8 chains of
 774 to 775 flops a cluster, 7 of 570 to 571 in the top's core domain and one
