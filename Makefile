@@ -67,7 +67,7 @@ CLUSTER_LOGS = $(CLUSTER_WORK)/logs/asap7/plover_cluster/base
 CLUSTER_VIEWS = $(CLUSTER_WORK)/views
 CLUSTER_REPORTS = $(CLUSTER_WORK)/reports/asap7/plover_cluster/base
 CLUSTER_REPORT = $(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/plover_cluster/report_stage.tcl
-CLUSTER_CTS_SCRIPTS = flow/lib/scan_stitch.tcl flow/lib/free_test_ports.tcl \
+CLUSTER_CTS_SCRIPTS = flow/plover_cluster/config.mk flow/lib/scan_stitch.tcl flow/lib/free_test_ports.tcl \
   flow/plover_cluster/cts.tcl flow/plover_cluster/cts_repair.tcl flow/plover_cluster/size_clock_gates.tcl
 
 .PHONY: cluster-cts cluster-grt cluster-route cluster-finish cluster-views cluster-route-image
@@ -95,18 +95,50 @@ $(CLUSTER_BASE)/6_final.odb: $(CLUSTER_BASE)/5_route.odb
 $(CLUSTER_REPORTS)/%_func.rpt: $(CLUSTER_BASE)/%.odb flow/plover_cluster/report_stage.tcl
 	$(CLUSTER_REPORT) REPORT_STAGE=$* REPORT_MODE=func RUN_LOG_NAME_STEM=$*_report_func
 
-# one corner a session, since several loaded give every view the slow clock-to-output
-$(CLUSTER_VIEWS)/plover_cluster.lef: $(CLUSTER_BASE)/6_final.odb flow/plover_cluster/views.tcl
+# slew and hold ECO on the routed database, as the flow variant eco: only new and resized cells move and only their nets
+# are routed again; its final report and gds then follow as for the base
+CLUSTER_ECO = $(CLUSTER_WORK)/results/asap7/plover_cluster/eco
+CLUSTER_ECO_REPORTS = $(CLUSTER_WORK)/reports/asap7/plover_cluster/eco
+CLUSTER_ECO_HOLD_MARGIN = 12
+
+.PHONY: cluster-eco
+cluster-eco: $(CLUSTER_ECO_REPORTS)/6_final_func.rpt
+
+$(CLUSTER_ECO)/5_route.odb: $(CLUSTER_BASE)/6_final.odb flow/plover_cluster/eco.tcl
+	mkdir -p $(CLUSTER_ECO) $(CLUSTER_ECO_REPORTS) $(CLUSTER_WORK)/logs/asap7/plover_cluster/eco
+	cp $(CLUSTER_BASE)/scan_chains.txt $(CLUSTER_ECO)/scan_chains.txt
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/plover_cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE_DB=$(CLUSTER_BASE)/5_route.odb ECO_SOURCE_SPEF=$(CLUSTER_BASE)/6_final.spef \
+	  ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN)
+
+$(CLUSTER_ECO)/6_final.odb: $(CLUSTER_ECO)/5_route.odb
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco do-finish
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco do-gds
+
+$(CLUSTER_ECO_REPORTS)/6_final_func.rpt: $(CLUSTER_ECO)/6_final.odb flow/plover_cluster/report_stage.tcl
+	$(CLUSTER_REPORT) FLOW_VARIANT=eco REPORT_STAGE=6_final REPORT_MODE=func RUN_LOG_NAME_STEM=6_final_report_func
+
+# one corner a session, since several loaded give every view the slow clock-to-output; the views are the ECO's
+$(CLUSTER_VIEWS)/plover_cluster.lef: $(CLUSTER_ECO)/6_final.odb flow/plover_cluster/views.tcl
 	mkdir -p $(CLUSTER_VIEWS)
 	for corner in slow typical fast; do \
-	  $(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/plover_cluster/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(CLUSTER_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/plover_cluster/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(CLUSTER_VIEWS) || exit 1; \
 	done
-	cp $(CLUSTER_BASE)/6_final.v $(CLUSTER_VIEWS)/plover_cluster.v
-	cp $(CLUSTER_BASE)/6_final.spef $(CLUSTER_VIEWS)/plover_cluster.spef
+	cp $(CLUSTER_ECO)/6_final.v $(CLUSTER_VIEWS)/plover_cluster.v
+	cp $(CLUSTER_ECO)/6_final.spef $(CLUSTER_VIEWS)/plover_cluster.spef
+	cp $(CLUSTER_ECO)/6_final.gds $(CLUSTER_VIEWS)/plover_cluster.gds
+
+# the cluster's sign-off feed points at the tile's landing pitch, committed as signoff/plover_cluster.landings.toml
+.PHONY: cluster-landings
+cluster-landings: $(CLUSTER_WORK)/landings.toml
+
+$(CLUSTER_WORK)/landings.toml: $(CLUSTER_ECO)/6_final.odb flow/plover_cluster/landings.tcl
+	LANDINGS_DB=$(CLUSTER_ECO)/6_final.odb LANDINGS_FILE=$@ LANDING_PITCH=25 \
+	  openroad -exit -no_init -no_splash flow/plover_cluster/landings.tcl
 
 cluster-route-image:
-	CLUSTER_DB=$(CLUSTER_BASE)/6_final.odb CLUSTER_IMAGE=$(CURDIR)/runs/plover_cluster_route.png QT_QPA_PLATFORM=offscreen \
+	CLUSTER_DB=$(CLUSTER_ECO)/6_final.odb CLUSTER_IMAGE=$(CURDIR)/runs/plover_cluster_route.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash flow/plover_cluster/image.tcl
 
 
@@ -122,10 +154,17 @@ CLUSTER_RESULTS = $(CURDIR)/$(BUILD)/flow/plover_cluster/results/asap7/plover_cl
 
 .PHONY: tile-cluster-views tile-synth tile-netlist tile-floorplan tile-place tile-check tile-image
 
-# the cluster's views come from its most advanced database; files that did not change keep their dates,
-# so the tile is not synthesized again for nothing
+# the cluster's views are its hand-off views once it is routed, else they come from its most advanced database;
+# files that did not change keep their dates, so the tile is not synthesized again for nothing
 tile-cluster-views:
-	@database=""; \
+	@if [ -f $(CLUSTER_VIEWS)/plover_cluster.lef ] && [ -f $(CLUSTER_VIEWS)/plover_cluster_fast.lib ]; then \
+	  mkdir -p $(TILE_WORK)/cluster; \
+	  for view in plover_cluster.lef plover_cluster_slow.lib plover_cluster_typical.lib plover_cluster_fast.lib; do \
+	    cmp -s $(CLUSTER_VIEWS)/$$view $(TILE_WORK)/cluster/$$view || cp $(CLUSTER_VIEWS)/$$view $(TILE_WORK)/cluster/$$view; \
+	  done; \
+	  echo "$(CLUSTER_VIEWS)" > $(TILE_WORK)/cluster/source; exit 0; \
+	fi; \
+	database=""; \
 	for stage in 4_cts 3_place 2_floorplan; do \
 	  if [ -z "$$database" ] && [ -f $(CLUSTER_RESULTS)/$$stage.odb ]; then database=$(CLUSTER_RESULTS)/$$stage.odb; fi; \
 	done; \
@@ -175,7 +214,7 @@ TILE_REPORT = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/plover_tile/report_stag
 TILE_CLUSTER_MODELS = $(TILE_WORK)/cluster/plover_cluster_slow.lib $(TILE_WORK)/cluster/plover_cluster_fast.lib
 TILE_CTS_SCRIPTS = flow/lib/scan_stitch.tcl flow/lib/free_test_ports.tcl flow/plover_tile/stall.tcl \
   flow/plover_tile/cts.tcl flow/plover_tile/clock_trunk.tcl flow/plover_tile/cts_repair.tcl \
-  flow/plover_tile/size_clock_gates.tcl flow/plover_tile/clock_balance.tcl
+  flow/plover_tile/size_clock_gates.tcl flow/plover_tile/clock_balance.tcl flow/plover_tile/test_hold.tcl
 TILE_REPORTS = $(TILE_WORK)/reports/asap7/plover_tile/base
 TILE_MODES = shift capture mbist func
 
@@ -195,6 +234,10 @@ $(TILE_REPORTS)/%_func.rpt: $(TILE_RESULTS)/%.odb flow/plover_tile/report_stage.
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_CTS_SCRIPTS) $(TILE_CLUSTER_MODELS)
 	$(TILE_ORFS) do-cts
+	for mode in capture shift; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/plover_tile/test_hold.tcl TEST_MODE=$$mode RUN_LOG_NAME_STEM=4_2_hold_$$mode || \
+	    { rm -f $@; exit 1; }; \
+	done
 
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb flow/plover_tile/global_route.tcl
 	$(TILE_ORFS) do-5_1_grt
@@ -222,8 +265,17 @@ $(TILE_VIEWS)/plover_tile.lef: $(TILE_RESULTS)/6_final.odb flow/plover_tile/view
 	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/plover_tile.spef
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/plover_tile.gds
 
+# the bump feed points that the power grid stage wrote, as the sign-off configuration's power table;
+# committed as signoff/plover_tile.bumps.toml
+.PHONY: tile-bumps
+tile-bumps: $(TILE_WORK)/bumps_power.toml
+
+$(TILE_WORK)/bumps_power.toml: $(TILE_WORK)/bumps.toml
+	{ echo "# generated by make tile-bumps from the feed points of flow/plover_tile/pdn.tcl; do not edit"; \
+	  echo "[power]"; cat $<; } > $@
+
 tile-route-image:
-	TILE_DB=$(TILE_RESULTS)/6_final.odb TILE_IMAGE=$(CURDIR)/runs/plover_tile_route.png QT_QPA_PLATFORM=offscreen \
+	TILE_DB=$(TILE_RESULTS)/6_final.odb TILE_IMAGE=$(CURDIR)/runs/plover_tile_route.png TILE_IMAGE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash flow/plover_tile/image.tcl
 
 
@@ -375,3 +427,49 @@ scan-shift-selftest:
 	echo "ok   trace: $$(grep -m1 '^FAIL scan chains: chain 3 ' $(SCAN_WORK)/selftest/check.log)"; \
 	echo "ok   bench: $$(grep '^SCAN chain 3: ' $(SCAN_WORK)/selftest/shift.log)"; \
 	grep -m2 '^SCAN: chain 3 cycle' $(SCAN_WORK)/selftest/shift.log | sed 's/^/     /'
+
+
+# flat timing of the tile with every cluster copy, from the two levels' sign-off layouts and parasitics
+FLAT_WORK = $(CURDIR)/$(BUILD)/flat
+FLAT_SIGNOFF = $(CURDIR)/$(BUILD)/signoff
+FLAT_LEG_BUDGETS = 15 20 30
+FLAT_MODES = func mbist shift capture
+.PHONY: flat-timing flat-timing-selftest
+
+flat-timing:
+	@mkdir -p $(FLAT_WORK)
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in slow fast; do \
+	    spef=$(FLAT_SIGNOFF)/plover_cluster/parasitics/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
+	    if FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LEG_BUDGETS="$(FLAT_LEG_BUDGETS)" \
+	      TILE_NETLIST=$(FLAT_SIGNOFF)/plover_tile/layout/final.v \
+	      TILE_SPEF=$(FLAT_SIGNOFF)/plover_tile/parasitics/$$( [ $$corner = slow ] && echo SS || echo FF ).spef \
+	      CLUSTER_NETLIST=$(FLAT_SIGNOFF)/plover_cluster/layout/final.v CLUSTER_SPEF=$$spef FLOW_HOME=$(FLOW_HOME) \
+	      $(OWN_OPENROAD) scripts/flat_timing.tcl > $(FLAT_WORK)/$${mode}_$$corner.log 2>&1; then \
+	      grep -E '^flat timing' $(FLAT_WORK)/$${mode}_$$corner.log; \
+	    else \
+	      failed=1; grep -E '^FAIL|^flat timing|Error' $(FLAT_WORK)/$${mode}_$$corner.log || tail -3 $(FLAT_WORK)/$${mode}_$$corner.log; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed
+
+# the check against its bad inputs: legs of 5% each, and a cluster copy without parasitics
+flat-timing-selftest:
+	@mkdir -p $(FLAT_WORK)
+	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_LEG_BUDGETS="5 5 5" \
+	  TILE_NETLIST=$(FLAT_SIGNOFF)/plover_tile/layout/final.v TILE_SPEF=$(FLAT_SIGNOFF)/plover_tile/parasitics/SS.spef \
+	  CLUSTER_NETLIST=$(FLAT_SIGNOFF)/plover_cluster/layout/final.v CLUSTER_SPEF=$(FLAT_SIGNOFF)/plover_cluster/parasitics/SS.spef \
+	  FLOW_HOME=$(FLOW_HOME) $(OWN_OPENROAD) scripts/flat_timing.tcl > $(FLAT_WORK)/selftest_budget.log 2>&1; then \
+	  echo "FAIL flat-timing-selftest: legs of 5% passed"; exit 1; \
+	fi; \
+	grep -q '^FAIL leg over budget' $(FLAT_WORK)/selftest_budget.log || { echo "FAIL flat-timing-selftest: no leg failed at 5%"; exit 1; }; \
+	echo "ok   legs of 5%: $$(grep -c '^FAIL leg over budget' $(FLAT_WORK)/selftest_budget.log) legs over"
+	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_LEG_BUDGETS="$(FLAT_LEG_BUDGETS)" \
+	  TILE_NETLIST=$(FLAT_SIGNOFF)/plover_tile/layout/final.v TILE_SPEF=$(FLAT_SIGNOFF)/plover_tile/parasitics/SS.spef \
+	  CLUSTER_NETLIST=$(FLAT_SIGNOFF)/plover_cluster/layout/final.v CLUSTER_SPEF=$(FLAT_WORK)/missing.spef \
+	  FLOW_HOME=$(FLOW_HOME) $(OWN_OPENROAD) scripts/flat_timing.tcl > $(FLAT_WORK)/selftest_spef.log 2>&1; then \
+	  echo "FAIL flat-timing-selftest: passed without the cluster's parasitics"; exit 1; \
+	fi; \
+	echo "ok   missing cluster parasitics: $$(grep -m1 -iE 'error|FAIL' $(FLAT_WORK)/selftest_spef.log)"

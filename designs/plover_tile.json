@@ -79,7 +79,7 @@
       "+test=requant",
       "+test=ring",
       "+test=bist",
-      "+test=bist_stuck +sram_stuck=u_cluster_2.u_bank.g_sram[1] +sram_stuck_bit=77 +fail_banks=200 +fail_spine=0",
+      "+test=bist_stuck +sram_stuck=u_cluster_2.*g_sram[1]. +sram_stuck_bit=77 +fail_banks=200 +fail_spine=0",
       "+test=scan_clock"
     ],
     "timescale": "1ns/1ps"

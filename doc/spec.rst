@@ -553,9 +553,11 @@ Cluster clock tree
 The tree is built on the root net ``clk`` only. Its sinks are the clock
 gates and the ungated registers, and the SRAMs are added once it is built.
 No buffer is placed below a clock gate. Each gate is sized until the slew at
-its flops' clock pins is under 50 ps at SS, against the specification's
-60 ps at typical. A gate whose flops are spread too far for the largest ICG
-is split by location into two gates that share its enables.
+its flops' clock pins is under 35 ps at SS on placement parasitics, against
+the specification's 60 ps at typical. The slew at the far flops of a gated
+net grew up to 1.75 times once the net was routed, which a 50 ps target did
+not survive. A gate whose flops are spread too far for the largest ICG is split
+by location into two gates that share its enables.
 
 The gated flops are clocked one gate delay after their gates, so the ungated
 registers are balanced to them. The tree builder times the gates before they
@@ -563,9 +565,9 @@ are sized and delays the register branch too much, so its delay buffers are
 removed one at a time until the mean arrivals of the two groups are within
 half a buffer delay (about 10 ps at SS).
 
-Two kinds of clock pin are clocked about one leaf buffer (about 60 ps at SS)
-early, each by a buffer of its own fed from the net above its leaf's parent.
-The SRAM inputs need 50 ps of hold at every corner and have more than 250 ps
+Two kinds of clock pin are clocked early, each by a buffer of its own fed
+from the net above its leaf's parent, which puts them 20 to 40 ps at SS ahead
+of the register tree's mean. The SRAM inputs need 50 ps of hold at every corner and have more than 250 ps
 of setup to spare. The ``st_req`` register has 15% of the period from its
 clock to the pin, while its own input has about 200 ps to spare.
 
@@ -864,6 +866,21 @@ neighbor-list SRAM.
      - 95 um
      - the 84-um weight SRAMs standing upright at its centre, with 5 to 6 um
        clear at each cluster edge
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f4031cc, the last commit that changed ``rtl/``.
+Every layout since the first synthesis (commit 5a92217) is built from it.
+From here on an RTL change needs a reason from a report, the review table or
+a failing test.
+
+At that netlist the cluster has 6,397.8 um² of standard cells and 5,617.9 um²
+of SRAMs. The scan swap at the floorplan replaces 6,199 flops and adds
+451.9 um², for 12,467.7 um² of cells and macros. At the specification's 54%
+this needs 23,088 um² of core, which is 552 rows of 2,869 sites (154.926 x
+149.04 um, 23,090 um²). The 1.08 um margin gives the die of 157.086 x
+151.2 um, so the goal on ``die_area_um2`` is 23,751 um² for the cluster.
 
 Not supported
 -------------

@@ -1,11 +1,11 @@
-include = "signoff/plover_cluster.limits.toml"
+include = ["signoff/plover_cluster.limits.toml", "signoff/plover_cluster.landings.toml"]
 design = "designs/plover_cluster.json"
 patience = 4
 
 [files]
 synth = "build/flow/plover_cluster/results/asap7/plover_cluster/base/1_2_yosys.v"
-odb = "build/flow/plover_cluster/results/asap7/plover_cluster/base/6_final.odb"
-gds = "build/flow/plover_cluster/results/asap7/plover_cluster/base/6_final.gds"
+odb = "build/flow/plover_cluster/results/asap7/plover_cluster/eco/6_final.odb"
+gds = "build/flow/plover_cluster/results/asap7/plover_cluster/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -51,3 +51,24 @@ input_pct = [0, 60]
 output_pct = [0, 60]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# the landing points are generated from the routed cluster
+[[rebuilt]]
+built = "build/flow/plover_cluster/landings.toml"
+committed = "signoff/plover_cluster.landings.toml"
+
+# scan flops are swapped in and stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains stitched at the clock tree stage"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the cluster has no clock mux or reset bypass; the tile's clock muxes select scan_clk in test, and the port stays for the tile's test wiring"
+
+[[retimed]]
+registers = ["u_bank.result_address"]
+reason = "synthesis merges bits 7 to 1 with u_bank.result_buffer_point, which loads the same point on the same enable"

@@ -1,11 +1,15 @@
-include = "signoff/plover_tile.limits.toml"
+include = ["signoff/plover_tile.limits.toml", "signoff/plover_tile.bumps.toml"]
 design = "designs/plover_tile.json"
 patience = 8
 
+# the tile's flow folder; another can be given with -D work=...
+[vars]
+work = "build/flow/plover_tile"
+
 [files]
-synth = "build/flow/plover_tile/results/asap7/plover_tile/base/1_2_yosys.v"
-odb = "build/flow/plover_tile/results/asap7/plover_tile/base/6_final.odb"
-gds = "build/flow/plover_tile/results/asap7/plover_tile/base/6_final.gds"
+synth = "$work/results/asap7/plover_tile/base/1_2_yosys.v"
+odb = "$work/results/asap7/plover_tile/base/6_final.odb"
+gds = "$work/results/asap7/plover_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -34,5 +38,17 @@ model = ["tb/models/fakeram7_2048x39.v"]
 [[macro]]
 name = "plover_cluster"
 lef = "build/flow/plover_cluster/views/plover_cluster.lef"
-gds = "build/flow/plover_cluster/results/asap7/plover_cluster/base/6_final.gds"
+gds = "build/flow/plover_cluster/views/plover_cluster.gds"
 lib = { slow = "build/flow/plover_cluster/views/plover_cluster_slow.lib", fast = "build/flow/plover_cluster/views/plover_cluster_fast.lib", typical = "build/flow/plover_cluster/views/plover_cluster_typical.lib" }
+
+# the bump feed points are generated with the tile's power grid
+[[rebuilt]]
+built = "$work/bumps_power.toml"
+committed = "signoff/plover_tile.bumps.toml"
+
+# scan flops are swapped in and stitched after synthesis, and the chains through the clusters get port buffers
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains stitched at the clock tree stage"

@@ -74,8 +74,9 @@ export POST_CTS_TCL = $(CLUSTER_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
-# the limit is 60 ps at typical; the gates are sized at the slow corner with room for routed wire
-export CLOCK_GATE_SLEW = 50
+# the limit is 60 ps at typical; the gates are sized at the slow corner on placement estimates, which read
+# the far flops of a gated net up to 1.75 times faster than its global route does
+export CLOCK_GATE_SLEW = 35
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 

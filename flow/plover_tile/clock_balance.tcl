@@ -73,7 +73,7 @@ proc balance_branch {block master head gap_command name} {
     lassign [$head getAvgXY] found x y
     incr count
     set delay [odb::dbInst_create $block $master "${name}_$count"]
-    set delay_net [odb::dbNet_create $block "${name}_$count"]
+    set delay_net [odb::dbNet_create $block "${name}_net_$count"]
     $delay_net setSigType CLOCK
     $head disconnect
     $head connect $delay_net

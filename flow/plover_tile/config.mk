@@ -67,7 +67,12 @@ export TILE_BUMP_PITCH = 50.0
 export TILE_BUMP_PAD = 16.0
 export TILE_BUMP_FILE = $(TILE_BUILD)/bumps.toml
 
-# placement
+# placement; the pins are placed again after the first global placement, on the floorplan's layers and regions
+export IO_PLACER_H = M6
+export IO_PLACER_V = M3 M5
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks -exclude top:* -exclude right:*
+# the floorplan's pin regions, set again ahead of that step
+export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW)/pin_constraints.tcl
 export PRE_RESIZE_TCL = $(PLOVER_ROOT)/flow/lib/free_test_ports.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
@@ -82,8 +87,9 @@ export POST_CTS_TCL = $(TILE_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
-# the limit is 60 ps at typical; the gates are sized at the slow corner with room for routed wire
-export CLOCK_GATE_SLEW = 50
+# the limit is 60 ps at typical; the gates are sized at the slow corner on placement parasitics, and routing grows
+# the slew at the far flops of a gated net by up to 1.75 times
+export CLOCK_GATE_SLEW = 35
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
@@ -91,14 +97,18 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
-# the cluster's gds is merged when it exists; until then the cluster stays an empty cell in the tile's gds
-CLUSTER_GDS := $(PLOVER_ROOT)/build/flow/plover_cluster/results/asap7/plover_cluster/base/6_final.gds
+# the cluster's hand-off gds is merged when it exists; until then the cluster stays an empty cell in the tile's gds
+CLUSTER_GDS := $(PLOVER_ROOT)/build/flow/plover_cluster/views/plover_cluster.gds
 ifneq ($(wildcard $(CLUSTER_GDS)),)
 export ADDITIONAL_GDS = $(CLUSTER_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
 else
 export GDS_ALLOW_EMPTY = fakeram.*|plover_cluster
 endif
 
-# final report
+# reports: the flow's own stage metrics had not ended after 12 minutes at global route, since the clock muxes select
+# their clocks ahead of the port budgets' reference pins, so each stage is reported by report_stage.tcl instead
+export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(TILE_FLOW)/report.tcl

@@ -61,6 +61,45 @@ foreach name [lsort -dictionary $cluster_names] {
 }
 close $record
 
+# The chains through the clusters leave the tile's pins on the south edge under the clusters' scan pins and run over a
+# south cluster on M7, so a strong buffer for each pin stands at the spine's south edge above it: it keeps the long
+# wire off the board's driver and off the pin's load, and no cell fits under a cluster.
+set spine_south 0
+foreach inst [$block getInsts] {
+  set core_box [$block getCoreArea]
+  if {[[$inst getMaster] getName] eq "plover_cluster" && 2 * [[$inst getBBox] yMin] < [$core_box yMin] + [$core_box yMax]} {
+    set spine_south [expr {max($spine_south, [[$inst getBBox] yMax])}]
+  }
+}
+if {$spine_south == 0} {
+  utl::error FLW 980 "no cluster on the core's south edge"
+}
+set port_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+for {set chain 0} {$chain < 32} {incr chain} {
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block $port_master "chain_port_[string map {[ _ ] {}} $name]"]
+    set inner [odb::dbNet_create $block "chain_pin_[string map {[ _ ] {}} $name]"]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] $spine_south
+    $buffer setPlacementStatus PLACED
+  }
+}
+
 # clock nets route on M4 to M7, so their estimate takes M5 in place of the platform's 51 ohm/um
 set_wire_rc -clock -layer M5
 

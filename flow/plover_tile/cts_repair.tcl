@@ -41,8 +41,10 @@ source $::env(TILE_FLOW)/clock_balance.tcl
 read_sdc $::env(TILE_SDC)
 source $::env(PLOVER_ROOT)/flow/lib/free_test_ports.tcl
 
-# the chains' port nets are new since placement's repair
-repair_design_helper
+# The chains' port nets are new since placement's repair, and those to the north clusters' scan pins cross the spine.
+# The clusters' timing model gives their pins no slew limit, so the long nets are found by length instead, at the
+# length that the resizer takes for the fastest repeated wire.
+repair_design -max_wire_length 150 -verbose
 repair_timing_helper -setup
 repair_timing_helper -hold
 

@@ -110,19 +110,11 @@ for {set band 0} {$band < $::env(TILE_M7_BANDS)} {incr band} {
   odb::dbObstruction_create $block $m7 $x0 [$core yMin] $x1 [$core yMax]
 }
 
-# streams, neighbor link, clock and reset on the west edge within the spine, on m6 so they pass over the neighbor-list sram
-set west_pins [get_ports {in_axis_* out_axis_* nbr_* clk rst_n}]
-set_io_pin_constraint -pin_names $west_pins -region [format "left:%.3f-%.3f" [expr {$spine_y0 + 2.0}] [expr {$spine_y1 - 2.0}]]
+# pin regions; the placement's pin step places the pins again and reads the same file first
+source $::env(TILE_FLOW)/pin_constraints.tcl
 
-# ring, clocks and test controls on the south edge in the channel between the south clusters
-set channel_pins [get_ports {ring_* scan_clk scan_en test_mode}]
-set_io_pin_constraint -pin_names $channel_pins -region [format "bottom:%.3f-%.3f" [expr {$channel_x0 + 1.0}] [expr {$channel_x1 - 1.0}]]
-
-# scan chain ports on the south edge of the west column
-set chain_pins [get_ports {scan_in[*] scan_out[*]}]
-set_io_pin_constraint -pin_names $chain_pins -region [format "bottom:%.3f-%.3f" [expr {$core_x0 + 1.0}] [expr {[$north_west xMin] / double($dbu) - 2.0}]]
-
-place_pins -hor_layers M6 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
+# the pins of the channel and of the chains use both vertical layers below M6
+place_pins -hor_layers M6 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks \
   -exclude top:* -exclude right:*
 
 utl::info FLW 905 [format "spine %.2f to %.2f um, channel %.2f to %.2f um, m7 band period %.3f um" \

@@ -14,6 +14,9 @@ gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 gui::set_display_controls "Shape Types/*" visible true
+if {[info exists ::env(TILE_IMAGE_ROUTING)]} {
+  gui::set_display_controls "Layers/*" visible true
+}
 
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]

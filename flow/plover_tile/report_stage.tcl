@@ -56,6 +56,9 @@ foreach {corner delay label} {slow max setup slow min hold fast min hold} {
   say [format "%s %s %s %s: worst %s ps, total %.1f ps" $stage $mode $label $corner \
     [expr {[string is double $worst] ? [format %.1f $worst] : $worst}] $total]
 }
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 40 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+  say [format "%s %s setup slow violator: %s %.1f ps" $stage $mode [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} >> $report_file.paths
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} >> $report_file.paths
 report_checks -path_delay min -scenes slow -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} >> $report_file.paths
@@ -84,11 +87,14 @@ if {$mode eq "func"} {
   }
   report_clock_latency -clocks clk -include_internal_latency >> $report_file.paths
 
-  # stall gates' output slew at the slow corner
+  # stall gates: slew at their loads' clock pins at the slow corner
   foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    set output [get_pins -of_objects $gate -filter "direction == output"]
-    say [format "%s %s gate %s %s: slew %.1f ps" $stage $mode [get_full_name $gate] [get_property $gate ref_name] \
-      [get_property $output slew_max]]
+    set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set slew [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+    set buffers [llength [lsearch -all -regexp [lmap pin $loads {get_property [get_cells -of_objects $pin] ref_name}] {^(BUF|INV|CKINV)}]]
+    say [format "%s %s gate %s %s: %d loads, %d of them buffers, slew up to %.1f ps" $stage $mode [get_full_name $gate] \
+      [get_property $gate ref_name] [llength $loads] $buffers $slew]
   }
 
   # the stall leg, st_req pins to st_stall pins, and to the top's own stall gates

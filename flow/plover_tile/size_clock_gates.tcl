@@ -1,6 +1,7 @@
 # Each stall clock gate drives its flops or srams with no buffer below it, so the gate itself is sized to the
-# smallest ICG whose output slew at the slow corner stays under CLOCK_GATE_SLEW. A gate that even the largest
-# misses is split: a copy on the same clock and enables takes the half of its loads farther from it.
+# smallest ICG that keeps the slew at its loads' clock pins under CLOCK_GATE_SLEW at the slow corner. A gate that
+# even the largest misses is split: a copy on the same clock and enables takes half of its loads, cut along the
+# longer side of their box.
 set block [ord::get_db_block]
 set gate_limit $::env(CLOCK_GATE_SLEW)
 
@@ -15,7 +16,9 @@ foreach lib [[ord::get_db] getLibs] {
 set gate_masters [lmap entry [lsort -integer -index 0 $gate_masters] {lindex $entry 1}]
 
 proc gate_slew {gate} {
-  get_property [get_pins -of_objects $gate -filter "direction == output"] slew_max
+  set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+  set slews [lmap pin [get_pins -of_objects $net -filter "direction == input"] {get_property $pin slew_max}]
+  tcl::mathfunc::max {*}$slews
 }
 
 # each gate stands at the centre of its loads

@@ -165,7 +165,7 @@ foreach cluster $clusters {
   set pin_net [$iterm getNet]
   set name [string map {u_cluster_ stall_request_} [$cluster getName]]
   set buffer [odb::dbInst_create $block $request_master $name]
-  set request_net [odb::dbNet_create $block $name]
+  set request_net [odb::dbNet_create $block "${name}_net"]
   foreach load [$pin_net getITerms] {
     if {$load ne $iterm} {
       $load disconnect

@@ -9,7 +9,7 @@ module fakeram7_2048x39 (
 
   reg [38:0] mem [0:2047];
 
-  // optional stuck-at-one bit for the BIST fault run: +sram_stuck=<instance path substring>
+  // optional stuck-at-one bit for the BIST fault run: +sram_stuck=<instance path text, one '*' allowed>
   // selects instances whose path contains the text; +sram_stuck_bit=N picks the bit
   reg         stuck;
   integer     stuck_bit;
@@ -27,30 +27,58 @@ module fakeram7_2048x39 (
     end
   end
 
-  function automatic reg path_contains(input reg [8*200-1:0] path, input reg [8*200-1:0] pattern);
-    integer path_len;
-    integer pattern_len;
+  function automatic integer text_length(input reg [8*200-1:0] text);
+    integer index;
+    begin
+      text_length = 0;
+      for (index = 0; index < 200; index = index + 1)
+        if (text[8*index +: 8] != 8'd0)
+          text_length = index + 1;
+    end
+  endfunction
+
+  // position of the first match of pattern characters [first, last) at or after from, or -1
+  function automatic integer find_text(input reg [8*200-1:0] path, input integer path_len,
+                                       input reg [8*200-1:0] pattern, input integer pattern_len,
+                                       input integer first, input integer last, input integer from);
     integer start;
     integer index;
     reg     match;
     begin
-      path_len = 0;
-      pattern_len = 0;
-      for (index = 0; index < 200; index = index + 1) begin
-        if (path[8*index +: 8] != 8'd0)
-          path_len = index + 1;
-        if (pattern[8*index +: 8] != 8'd0)
-          pattern_len = index + 1;
-      end
-      path_contains = 1'b0;
-      for (start = 0; start + pattern_len <= path_len; start = start + 1) begin
+      find_text = -1;
+      for (start = from; start + (last - first) <= path_len && find_text < 0; start = start + 1) begin
         match = 1'b1;
-        for (index = 0; index < pattern_len; index = index + 1)
-          if (path[8*(start + index) +: 8] != pattern[8*index +: 8])
+        for (index = 0; index < last - first; index = index + 1)
+          if (path[8*(path_len - 1 - start - index) +: 8] != pattern[8*(pattern_len - 1 - first - index) +: 8])
             match = 1'b0;
-        if (match && pattern_len > 0)
-          path_contains = 1'b1;
+        if (match)
+          find_text = start;
       end
+    end
+  endfunction
+
+  // a '*' in the pattern stands for any text, so that one pattern finds the instance in the RTL and in a
+  // flattened netlist, whose instance names carry the hierarchy
+  function automatic reg path_contains(input reg [8*200-1:0] path, input reg [8*200-1:0] pattern);
+    integer path_len;
+    integer pattern_len;
+    integer star;
+    integer index;
+    integer head;
+    begin
+      path_len = text_length(path);
+      pattern_len = text_length(pattern);
+      star = pattern_len;
+      for (index = pattern_len - 1; index >= 0; index = index - 1)
+        if (pattern[8*(pattern_len - 1 - index) +: 8] == "*")
+          star = index;
+      head = find_text(path, path_len, pattern, pattern_len, 0, star, 0);
+      if (pattern_len == 0 || head < 0)
+        path_contains = 1'b0;
+      else if (star == pattern_len)
+        path_contains = 1'b1;
+      else
+        path_contains = find_text(path, path_len, pattern, pattern_len, star + 1, pattern_len, head + star) >= 0;
     end
   endfunction
 

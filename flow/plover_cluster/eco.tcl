@@ -1,0 +1,105 @@
+# Slew and hold ECO on the routed cluster, as a stage of its own: the routed database and its extracted parasitics in,
+# a new routed database of the flow variant ECO_VARIANT out, whose final report, GDS and views then follow as for
+# the base. Only new and resized cells move, and only the nets on their pins are routed again.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set source_db $::env(ECO_SOURCE_DB)
+set source_spef $::env(ECO_SOURCE_SPEF)
+set margin $::env(ECO_HOLD_MARGIN)
+
+read_db $source_db
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(CLUSTER_SDC)
+source $::env(PLOVER_ROOT)/flow/lib/free_test_ports.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner {slow fast} {
+  read_spef -corner $corner $source_spef
+}
+
+proc hold_summary {when} {
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    utl::info FLW 940 "$when: hold at $corner, [llength $paths] endpoints under 0 ps, worst $worst"
+  }
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+}
+hold_summary "before"
+
+# every cell as it stands, so that the changed ones can be found afterwards
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(CLUSTER_FLOW)/global_route.tcl
+global_route -start_incremental
+
+# slew first, since sign-off read four pins over the Liberty limit on the routed base; then hold with a margin for
+# the few ps by which the tile's flat timing reads a block's hold worse than the block alone
+repair_design -verbose
+repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+hold_summary "after the repair, estimates on the changed nets"
+
+# cells that kept their master hold still while the new and resized ones are legalized
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 2]
+  }
+}
+check_placement -verbose
+
+# the nets on new, resized or moved cells lose their wires and are routed again
+set changed_cells 0
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 942 "$changed_cells new, resized or moved cells, [dict size $changed_nets] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+if {![design_is_routed]} {
+  utl::error FLW 943 "unrouted nets after the ECO's detailed route"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

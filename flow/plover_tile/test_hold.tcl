@@ -1,0 +1,20 @@
+# Hold in a test mode, after the functional repair of the tree's stage. In shift and capture one clock reaches both
+# trees, so the crossings between the ring and the core and the tester's paths into the clusters' scan pins are timed
+# for hold there and nowhere in the functional constraints. Their functional paths are bounds of one core period or
+# port budgets with room, which the buffers leave met; the stage's reports show both.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+read_db $::env(RESULTS_DIR)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(PLOVER_ROOT)/constraints/plover_tile.$::env(TEST_MODE).sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/4_cts.odb

@@ -1,0 +1,78 @@
+Tile clock tree and global route, runs t4 and t5
+================================================
+
+Run t4 placed the tile again and built its clock tree and global route on
+the cluster's views from the cluster's clock-tree database (c7's stage,
+written before c8 was routed). The clusters' clock pins hang on their own
+trunk from the core clock mux, and the spine's tree is built below a root
+buffer; balancing buffers go ahead of whichever branch is early, so that the
+clusters' flops (pin arrival plus the view's insertion delay) meet the mean
+of the spine's registers. The chains through the clusters got a strong
+buffer at each tile port, with the ports in the channel between the south
+clusters.
+
+The global route needed 38 of 50 extra passes and 50 minutes to clear the
+overflow in the strips beside the weight SRAMs, where about 980 nets cross
+the spine and only M2, M4 and M6 run east-west::
+
+    [INFO GRT-0096] Final congestion report:
+    M2             1183611        169049           14.28%             0 /  0 /  0
+    M6             1189320        161373           13.57%             0 /  0 /  0
+    Total          6854677        817451           11.93%             0 /  0 /  0
+
+Every functional path met at global route except those of the scan ports,
+and 101 pins were over the 320 ps slew limit::
+
+    5_1_grt func setup slow: worst -555.6 ps, total -5121.2 ps
+    5_1_grt func setup slow violator: scan_out[15] -555.6 ps
+    5_1_grt func setup slow violator: u_cluster_1/scan_in[5] -299.3 ps
+    5_1_grt func violations: max slew 101, max capacitance 0
+    5_1_grt func stall leg from u_cluster_0/st_req to the four st_stall pins and the spine's gates: 123.2, 123.7, 151.0, 150.4, 348.8 ps
+
+Two causes were found in the paths and the layout:
+
+- The clusters' scan pins sit at the outer end of each cluster's pin row
+  (33.6 to 35.7 um from the cluster's west edge in its own frame), so from
+  the channel between the south clusters each chain ran about 310 um along
+  the spine's south edge. With M1 to M6 blocked over the clusters, that
+  wire went on M2 to M4 through the spine's crowded strips; single segments
+  took up to 406 ps and 1,162 ps of slew. The chain ports now stand on the
+  south edge under each pair of clusters' scan pins, in the nearest stretch
+  of M7 that the reserved bands leave free, with their buffers at the
+  spine's south edge above them.
+- The cluster's view gave 132 ps of clock insertion; the routed cluster
+  (c8) has 250 ps. The tile had balanced its trunk to the smaller figure,
+  so the clusters' flops were clocked about 120 ps after the spine's. The
+  tile now reads the routed cluster's hand-off views when they exist.
+
+The pin regions were also lost at the placement's pin step, which places
+the pins again; the same regions are now set ahead of it
+(``PRE_IO_PLACEMENT_TCL``). Instances that the tile's clock and stall
+scripts created had the names of their output nets, which the Verilog of
+the netlist cannot hold; the nets are now named apart.
+
+Run t4's global route was carried on to detailed routing and GDS as run
+r1, so that a whole sign-off run of the tile stands on record while run t5
+rebuilds the tile with these fixes.
+
+Run t5 (this commit's scripts) placed and built the tree again. At the
+clock tree, on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t4, clock tree
+     - t5, clock tree
+   * - cluster clocks against the spine's registers
+     - +108 ps (on the routed view)
+     - +7.2 ps, 5 balancing buffers ahead of the spine
+   * - clk insertion at SS, mean
+     - 423 ps
+     - 527 ps
+   * - stall leg, st_req to st_stall pins
+     - 121 to 157 ps
+     - 107 to 143 ps (budget 189 ps)
+   * - stall leg, st_req to the spine's gates
+     - 348 to 382 ps
+     - 347 to 381 ps (budget 471 ps)

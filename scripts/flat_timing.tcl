@@ -1,0 +1,171 @@
+# Flat timing of the tile with each cluster copy read from its own netlist and parasitics, one mode and corner a
+# session. Prints worst slack, clock skew and insertion over all registers, and the stall path leg by leg against
+# the plan's split of the period; exits 1 on a negative slack, a leg over its budget, or any unannotated net.
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set budgets $::env(FLAT_LEG_BUDGETS)
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+# libraries of the corner
+switch $corner {
+  slow { set pattern {*_SS_nldm_*} }
+  fast { set pattern {*_FF_nldm_*} }
+  default { error "unknown corner $corner" }
+}
+set libraries {}
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend libraries {*}[glob -nocomplain $kit/asap7sc7p5t_${group}_${vt}_[string trim $pattern *]*]
+  }
+}
+lappend libraries $kit/fakeram_256x128.lib $kit/fakeram7_2048x39.lib
+foreach library $libraries {
+  read_liberty $library
+}
+
+# both netlists, linked flat
+read_verilog $::env(CLUSTER_NETLIST)
+read_verilog $::env(TILE_NETLIST)
+link_design plover_tile
+set clusters [lsort [get_full_name [get_cells -filter "ref_name == plover_cluster"]]]
+if {[llength $clusters] != 4} {
+  error "expected four cluster copies, found [llength $clusters]"
+}
+
+# parasitics: the tile's own, then the cluster's for each copy
+read_spef $::env(TILE_SPEF)
+foreach cluster $clusters {
+  read_spef -path $cluster $::env(CLUSTER_SPEF)
+}
+
+read_sdc constraints/plover_tile.$mode.sdc
+set_propagated_clock [all_clocks]
+
+# every loaded net annotated
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "no annotation summary in: $annotation"
+}
+if {$unannotated > 0} {
+  fail "$unannotated drivers without parasitics"
+}
+
+# worst slack
+foreach delay {max min} check {setup hold} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    fail "no $check path"
+    continue
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+  puts [format "%s %s %s worst slack %.1f ps at %s" $mode $corner $check $slack $endpoint]
+  if {$slack < 0} {
+    fail [format "%s slack %.1f ps at %s" $check $slack $endpoint]
+  }
+}
+
+# insertion and skew over the registers of each clock, the clusters' flops included
+foreach clock [get_full_name [all_clocks]] {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} continue
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "%s %s clock %s: %d register clock pins, insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+    $mode $corner $clock [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean \
+    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+
+# stall path: cluster register to st_req, st_req to each st_stall and to the top's own gates, st_stall to the
+# cluster's gates; only in the functional modes, where clk runs at its period
+if {$mode in {func mbist}} {
+  set period [get_property [get_clocks clk] period]
+  lassign $budgets request_pct spread_pct enable_pct
+  set request_budget [expr {$request_pct / 100.0 * $period}]
+  set spread_budget [expr {$spread_pct / 100.0 * $period}]
+  set enable_budget [expr {$enable_pct / 100.0 * $period}]
+
+  set enables [dict create top {}]
+  foreach cluster $clusters {
+    dict set enables $cluster {}
+  }
+  foreach pin [get_pins -hierarchical */ENA] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set owner top
+    foreach cluster $clusters {
+      if {[string match $cluster/* [get_full_name $pin]]} {
+        set owner $cluster
+      }
+    }
+    dict lappend enables $owner $pin
+  }
+  foreach source $clusters {
+    set request [get_pins $source/st_req]
+    foreach target [concat $clusters top] {
+      set ends [dict get $enables $target]
+      set stall [expr {$target eq "top" ? "" : [get_full_name [get_pins $target/st_stall]]}]
+      if {![llength $ends]} {
+        fail "no clock-gate enable in $target"
+        continue
+      }
+      set path [find_timing_paths -through $request -to $ends -path_delay max]
+      if {![llength $path]} {
+        fail "no stall path from $source to $target"
+        continue
+      }
+      set points [get_property $path points]
+      set launch [get_property [lindex $points 0] arrival]
+      set at_request ""
+      set at_stall ""
+      foreach point $points {
+        set name [get_full_name [get_property $point pin]]
+        if {$name eq [get_full_name $request]} { set at_request [get_property $point arrival] }
+        if {$name eq $stall} { set at_stall [get_property $point arrival] }
+        set at_end [get_property $point arrival]
+      }
+      set slack [get_property $path slack]
+      set request_leg [expr {$at_request - $launch}]
+      if {$target eq "top"} {
+        set spread_leg [expr {$at_end - $at_request}]
+        set line [format "stall %s to top gates: request %.1f ps (budget %.1f), request to gate enable %.1f ps (budget %.1f), slack %.1f ps" \
+          $source $request_leg $request_budget $spread_leg [expr {$spread_budget + $enable_budget}] $slack]
+        set over [expr {$spread_leg > $spread_budget + $enable_budget}]
+      } else {
+        set spread_leg [expr {$at_stall - $at_request}]
+        set enable_leg [expr {$at_end - $at_stall}]
+        set line [format "stall %s to %s: request %.1f ps (budget %.1f), spread %.1f ps (budget %.1f), enable %.1f ps (budget %.1f), slack %.1f ps" \
+          $source $target $request_leg $request_budget $spread_leg $spread_budget $enable_leg $enable_budget $slack]
+        set over [expr {$spread_leg > $spread_budget || $enable_leg > $enable_budget}]
+      }
+      puts "$mode $corner $line"
+      if {$request_leg > $request_budget || $over} {
+        fail "leg over budget: $line"
+      }
+      if {$slack < 0} {
+        fail "stall path slack: $line"
+      }
+    }
+  }
+}
+
+if {$failures} {
+  puts "flat timing $mode $corner: $failures failures"
+  exit 1
+}
+puts "flat timing $mode $corner: passed"
+exit 0
