@@ -99,7 +99,7 @@ $(CLUSTER_REPORTS)/%_func.rpt: $(CLUSTER_BASE)/%.odb flow/plover_cluster/report_
 # are routed again; its final report and gds then follow as for the base
 CLUSTER_ECO = $(CLUSTER_WORK)/results/asap7/plover_cluster/eco
 CLUSTER_ECO_REPORTS = $(CLUSTER_WORK)/reports/asap7/plover_cluster/eco
-CLUSTER_ECO_HOLD_MARGIN = 12
+CLUSTER_ECO_HOLD_MARGIN = 10
 
 .PHONY: cluster-eco
 cluster-eco: $(CLUSTER_ECO_REPORTS)/6_final_func.rpt

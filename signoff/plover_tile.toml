@@ -2,9 +2,10 @@ include = ["signoff/plover_tile.limits.toml", "signoff/plover_tile.bumps.toml"]
 design = "designs/plover_tile.json"
 patience = 8
 
-# the tile's flow folder; another can be given with -D work=...
+# the tile's flow folder and the cluster's hand-off views; others can be given with -D
 [vars]
 work = "build/flow/plover_tile"
+cluster_views = "build/flow/plover_cluster/views"
 
 [files]
 synth = "$work/results/asap7/plover_tile/base/1_2_yosys.v"
@@ -37,9 +38,9 @@ model = ["tb/models/fakeram7_2048x39.v"]
 
 [[macro]]
 name = "plover_cluster"
-lef = "build/flow/plover_cluster/views/plover_cluster.lef"
-gds = "build/flow/plover_cluster/views/plover_cluster.gds"
-lib = { slow = "build/flow/plover_cluster/views/plover_cluster_slow.lib", fast = "build/flow/plover_cluster/views/plover_cluster_fast.lib", typical = "build/flow/plover_cluster/views/plover_cluster_typical.lib" }
+lef = "$cluster_views/plover_cluster.lef"
+gds = "$cluster_views/plover_cluster.gds"
+lib = { slow = "$cluster_views/plover_cluster_slow.lib", fast = "$cluster_views/plover_cluster_fast.lib", typical = "$cluster_views/plover_cluster_typical.lib" }
 
 # the bump feed points are generated with the tile's power grid
 [[rebuilt]]

@@ -65,20 +65,39 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# the nets on new, resized or moved cells lose their wires and are routed again
-set changed_cells 0
-set changed_nets [dict create]
+# the nets on new, resized or moved cells lose their wires and are routed again, and so do those of the cells
+# beside them, whose pins the router otherwise finds without an access point (DRT-1231)
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
     lassign [dict get $before $name] master location
     if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
   }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
+  lappend changed_cells $inst
+}
+set changed_nets [dict create]
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  set neighbours [list $inst]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x0 x1 other
+    if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
+      lappend neighbours $other
+    }
+  }
+  foreach cell $neighbours {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
     }
   }
 }
@@ -88,11 +107,28 @@ foreach net [dict values $changed_nets] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 942 "$changed_cells new, resized or moved cells, [dict size $changed_nets] nets to route again"
+utl::info FLW 942 "[llength $changed_cells] new, resized or moved cells, [dict size $changed_nets] nets on them and beside them to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+# a pin left without an access point loses its net's wires and the route runs again
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+                 -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5} message]} break
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> pin_inst pin_name]} {
+    error $message
+  }
+  set inst [$block findInst [string map {\\ {}} $pin_inst]]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  utl::warn FLW 944 "no access point on $pin_inst/$pin_name; routing [$net getName] again"
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+}
 if {![design_is_routed]} {
   utl::error FLW 943 "unrouted nets after the ECO's detailed route"
 }

@@ -74,10 +74,44 @@ foreach inst [$block getInsts] {
 if {$spine_south == 0} {
   utl::error FLW 980 "no cluster on the core's south edge"
 }
+# placement's repair buffered these nets towards the ports, and the buffers that it could not place over a
+# cluster were legalized into the channel, up to 130 um off the path; they are removed first
+proc unbuffer_port {block bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]]} continue
+      if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} { set buffer [$iterm getInst] }
+      if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq ""} {
+      return $depth
+    }
+    set far_side [expr {[$bterm getIoType] eq "INPUT" ? [[$buffer findITerm Y] getNet] : [[$buffer findITerm A] getNet]}]
+    set iterms {}
+    foreach iterm [$far_side getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        lappend iterms $iterm
+      }
+    }
+    odb::dbInst_destroy $buffer
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbNet_destroy $far_side
+  }
+  utl::error FLW 981 "more than 32 buffers on [$bterm getName]"
+}
+
 set port_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set removed 0
 for {set chain 0} {$chain < 32} {incr chain} {
   foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
     set bterm [$block findBTerm $name]
+    incr removed [unbuffer_port $block $bterm]
     set net [$bterm getNet]
     set buffer [odb::dbInst_create $block $port_master "chain_port_[string map {[ _ ] {}} $name]"]
     set inner [odb::dbNet_create $block "chain_pin_[string map {[ _ ] {}} $name]"]
@@ -97,8 +131,11 @@ for {set chain 0} {$chain < 32} {incr chain} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] $spine_south
     $buffer setPlacementStatus PLACED
+    # the wire between the buffer and the pin runs over the cluster on M7, where no repeater can stand
+    [$bterm getNet] setDoNotTouch 1
   }
 }
+utl::info FLW 983 "chain ports: $removed placement buffers removed, a buffer at the spine's south edge for each of 64 pins"
 
 # clock nets route on M4 to M7, so their estimate takes M5 in place of the platform's 51 ohm/um
 set_wire_rc -clock -layer M5
