@@ -112,33 +112,35 @@ $(CLUSTER_ECO)/5_route.odb: $(CLUSTER_BASE)/6_final.odb flow/plover_cluster/eco.
 	  ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN)
 
 $(CLUSTER_ECO)/6_final.odb: $(CLUSTER_ECO)/5_route.odb
-	$(CLUSTER_ORFS) FLOW_VARIANT=eco do-finish
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/lib/supply_connect.tcl do-finish
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco do-gds
 
 $(CLUSTER_ECO_REPORTS)/6_final_func.rpt: $(CLUSTER_ECO)/6_final.odb flow/plover_cluster/report_stage.tcl
 	$(CLUSTER_REPORT) FLOW_VARIANT=eco REPORT_STAGE=6_final REPORT_MODE=func RUN_LOG_NAME_STEM=6_final_report_func
 
-# one corner a session, since several loaded give every view the slow clock-to-output; the views are the ECO's
-$(CLUSTER_VIEWS)/plover_cluster.lef: $(CLUSTER_ECO)/6_final.odb flow/plover_cluster/views.tcl
+# one corner a session, since several loaded give every view the slow clock-to-output; the views come from the
+# routed base until the ECO routes clean
+CLUSTER_FINAL = $(CLUSTER_BASE)
+$(CLUSTER_VIEWS)/plover_cluster.lef: $(CLUSTER_FINAL)/6_final.odb flow/plover_cluster/views.tcl
 	mkdir -p $(CLUSTER_VIEWS)
 	for corner in slow typical fast; do \
-	  $(CLUSTER_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/plover_cluster/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(CLUSTER_VIEWS) || exit 1; \
+	  $(CLUSTER_ORFS) FLOW_VARIANT=$(notdir $(CLUSTER_FINAL)) run RUN_SCRIPT=$(CURDIR)/flow/plover_cluster/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(CLUSTER_VIEWS) || exit 1; \
 	done
-	cp $(CLUSTER_ECO)/6_final.v $(CLUSTER_VIEWS)/plover_cluster.v
-	cp $(CLUSTER_ECO)/6_final.spef $(CLUSTER_VIEWS)/plover_cluster.spef
-	cp $(CLUSTER_ECO)/6_final.gds $(CLUSTER_VIEWS)/plover_cluster.gds
+	cp $(CLUSTER_FINAL)/6_final.v $(CLUSTER_VIEWS)/plover_cluster.v
+	cp $(CLUSTER_FINAL)/6_final.spef $(CLUSTER_VIEWS)/plover_cluster.spef
+	cp $(CLUSTER_FINAL)/6_final.gds $(CLUSTER_VIEWS)/plover_cluster.gds
 
 # the cluster's sign-off feed points at the tile's landing pitch, committed as signoff/plover_cluster.landings.toml
 .PHONY: cluster-landings
 cluster-landings: $(CLUSTER_WORK)/landings.toml
 
-$(CLUSTER_WORK)/landings.toml: $(CLUSTER_ECO)/6_final.odb flow/plover_cluster/landings.tcl
-	LANDINGS_DB=$(CLUSTER_ECO)/6_final.odb LANDINGS_FILE=$@ LANDING_PITCH=25 \
+$(CLUSTER_WORK)/landings.toml: $(CLUSTER_FINAL)/6_final.odb flow/plover_cluster/landings.tcl
+	LANDINGS_DB=$(CLUSTER_FINAL)/6_final.odb LANDINGS_FILE=$@ LANDING_PITCH=25 \
 	  openroad -exit -no_init -no_splash flow/plover_cluster/landings.tcl
 
 cluster-route-image:
-	CLUSTER_DB=$(CLUSTER_ECO)/6_final.odb CLUSTER_IMAGE=$(CURDIR)/runs/plover_cluster_route.png QT_QPA_PLATFORM=offscreen \
+	CLUSTER_DB=$(CLUSTER_FINAL)/6_final.odb CLUSTER_IMAGE=$(CURDIR)/runs/plover_cluster_route.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash flow/plover_cluster/image.tcl
 
 
@@ -432,7 +434,10 @@ scan-shift-selftest:
 # flat timing of the tile with every cluster copy, from the two levels' sign-off layouts and parasitics
 FLAT_WORK = $(CURDIR)/$(BUILD)/flat
 FLAT_SIGNOFF = $(CURDIR)/$(BUILD)/signoff
+FLAT_CLUSTER_OUT = $(FLAT_SIGNOFF)/plover_cluster
+FLAT_TILE_OUT = $(FLAT_SIGNOFF)/plover_tile
 FLAT_LEG_BUDGETS = 15 20 30
+FLAT_STA = sta -no_init -no_splash -exit
 FLAT_MODES = func mbist shift capture
 .PHONY: flat-timing flat-timing-selftest
 
@@ -441,12 +446,12 @@ flat-timing:
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in slow fast; do \
-	    spef=$(FLAT_SIGNOFF)/plover_cluster/parasitics/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
+	    spef=$(FLAT_CLUSTER_OUT)/parasitics/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
 	    if FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LEG_BUDGETS="$(FLAT_LEG_BUDGETS)" \
-	      TILE_NETLIST=$(FLAT_SIGNOFF)/plover_tile/layout/final.v \
-	      TILE_SPEF=$(FLAT_SIGNOFF)/plover_tile/parasitics/$$( [ $$corner = slow ] && echo SS || echo FF ).spef \
-	      CLUSTER_NETLIST=$(FLAT_SIGNOFF)/plover_cluster/layout/final.v CLUSTER_SPEF=$$spef FLOW_HOME=$(FLOW_HOME) \
-	      $(OWN_OPENROAD) scripts/flat_timing.tcl > $(FLAT_WORK)/$${mode}_$$corner.log 2>&1; then \
+	      TILE_NETLIST=$(FLAT_TILE_OUT)/layout/final.v \
+	      TILE_SPEF=$(FLAT_TILE_OUT)/parasitics/$$( [ $$corner = slow ] && echo SS || echo FF ).spef \
+	      CLUSTER_NETLIST=$(FLAT_CLUSTER_OUT)/layout/final.v CLUSTER_SPEF=$$spef FLOW_HOME=$(FLOW_HOME) \
+	      $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_WORK)/$${mode}_$$corner.log 2>&1; then \
 	      grep -E '^flat timing' $(FLAT_WORK)/$${mode}_$$corner.log; \
 	    else \
 	      failed=1; grep -E '^FAIL|^flat timing|Error' $(FLAT_WORK)/$${mode}_$$corner.log || tail -3 $(FLAT_WORK)/$${mode}_$$corner.log; \
@@ -459,17 +464,35 @@ flat-timing:
 flat-timing-selftest:
 	@mkdir -p $(FLAT_WORK)
 	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_LEG_BUDGETS="5 5 5" \
-	  TILE_NETLIST=$(FLAT_SIGNOFF)/plover_tile/layout/final.v TILE_SPEF=$(FLAT_SIGNOFF)/plover_tile/parasitics/SS.spef \
-	  CLUSTER_NETLIST=$(FLAT_SIGNOFF)/plover_cluster/layout/final.v CLUSTER_SPEF=$(FLAT_SIGNOFF)/plover_cluster/parasitics/SS.spef \
-	  FLOW_HOME=$(FLOW_HOME) $(OWN_OPENROAD) scripts/flat_timing.tcl > $(FLAT_WORK)/selftest_budget.log 2>&1; then \
+	  TILE_NETLIST=$(FLAT_TILE_OUT)/layout/final.v TILE_SPEF=$(FLAT_TILE_OUT)/parasitics/SS.spef \
+	  CLUSTER_NETLIST=$(FLAT_CLUSTER_OUT)/layout/final.v CLUSTER_SPEF=$(FLAT_CLUSTER_OUT)/parasitics/SS.spef \
+	  FLOW_HOME=$(FLOW_HOME) $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_WORK)/selftest_budget.log 2>&1; then \
 	  echo "FAIL flat-timing-selftest: legs of 5% passed"; exit 1; \
 	fi; \
 	grep -q '^FAIL leg over budget' $(FLAT_WORK)/selftest_budget.log || { echo "FAIL flat-timing-selftest: no leg failed at 5%"; exit 1; }; \
 	echo "ok   legs of 5%: $$(grep -c '^FAIL leg over budget' $(FLAT_WORK)/selftest_budget.log) legs over"
 	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_LEG_BUDGETS="$(FLAT_LEG_BUDGETS)" \
-	  TILE_NETLIST=$(FLAT_SIGNOFF)/plover_tile/layout/final.v TILE_SPEF=$(FLAT_SIGNOFF)/plover_tile/parasitics/SS.spef \
-	  CLUSTER_NETLIST=$(FLAT_SIGNOFF)/plover_cluster/layout/final.v CLUSTER_SPEF=$(FLAT_WORK)/missing.spef \
-	  FLOW_HOME=$(FLOW_HOME) $(OWN_OPENROAD) scripts/flat_timing.tcl > $(FLAT_WORK)/selftest_spef.log 2>&1; then \
+	  TILE_NETLIST=$(FLAT_TILE_OUT)/layout/final.v TILE_SPEF=$(FLAT_TILE_OUT)/parasitics/SS.spef \
+	  CLUSTER_NETLIST=$(FLAT_CLUSTER_OUT)/layout/final.v CLUSTER_SPEF=$(FLAT_WORK)/missing.spef \
+	  FLOW_HOME=$(FLOW_HOME) $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_WORK)/selftest_spef.log 2>&1; then \
 	  echo "FAIL flat-timing-selftest: passed without the cluster's parasitics"; exit 1; \
 	fi; \
 	echo "ok   missing cluster parasitics: $$(grep -m1 -iE 'error|FAIL' $(FLAT_WORK)/selftest_spef.log)"
+
+# hand-off IR maps from each level's sign-off run: worst drop a pixel, red at the level's share of the limit
+IR_SIGNOFF = $(CURDIR)/$(BUILD)/signoff
+IR_SUPPLY = 0.7
+IR_LEVELS = cluster:0.6:1 tile:1.8:2
+
+.PHONY: ir-maps
+ir-maps:
+	@mkdir -p $(OWN_WORK)
+	@for entry in $(IR_LEVELS); do \
+	  level=$${entry%%:*}; rest=$${entry#*:}; scale=$${rest%%:*}; pixel=$${rest#*:}; \
+	  for net in VDD VSS; do \
+	    ground=$$( [ $$net = VSS ] && echo --ground ); \
+	    $(PYTHON) scripts/ir_map.py $(IR_SIGNOFF)/plover_$$level/ir/$$net.voltage.csv $(OWN_WORK)/ir_$${level}_$$net.ppm \
+	      --supply $(IR_SUPPLY) $$ground --pixel $$pixel --full-scale $$scale || exit 1; \
+	    convert $(OWN_WORK)/ir_$${level}_$$net.ppm -scale 300% runs/plover_$${level}_ir_$$net.png || exit 1; \
+	  done; \
+	done

@@ -725,8 +725,13 @@ enters, with its pins towards the spine. SRAMs keep their drawn orientation
 or a mirror of it and are never rotated.
 
 The clock, reset, streams and neighbor link enter on the west edge. The ring,
-its clock and reset, and the scan and test ports are on the south edge. They
-reach the spine through the SW-SE channel or over a south cluster on M7.
+its clock and reset, and the scan and test ports are on the south edge. The
+ring, clock and test controls reach the spine through the SW-SE channel. The
+ports of the 32 chains that pass through the clusters stand under the
+clusters' scan pins, which sit 34 um from each cluster's outer edge, in the
+nearest part of the M7 band period that is not reserved. Their wires run
+straight up over a south cluster on M7 to a buffer at the spine's south edge.
+The top's own chains have their ports on the south edge of the west column.
 
 Inside a cluster, in the NW frame with the spine to the south, the four
 SRAMs stand in a row along the north edge as two mirrored pairs, each pair

@@ -94,3 +94,28 @@ Setup, every other timing check, routing, DRC, the traced LVS, power
   which the configuration now names. The cluster's grid needs more metal
   below M6, which means a new floorplan and route of the cluster. That is
   not done in this pass, so ``ir`` stays open.
+
+Run c9 is the scripted ECO (``make cluster-eco``) on c8's routed database
+with c8's extracted parasitics at both corners. With a 12 ps hold margin it
+placed 1,697 hold buffers for 1,763 endpoints; its detailed route of the 3,425
+changed nets stopped after 50 minutes::
+
+    [ERROR DRT-1231] Pin u_fifo.g_entry\[1\].u_entry.g_group\[1\].slice\[3\]$_DFF_P_/SE does not have access point
+
+The second attempt took a 10 ps margin (1,087 buffers) and also routed the
+nets of the cells beside each new one, 6,235 nets in all. It stopped in its
+second pass after 95 minutes on another untouched pin::
+
+    [ERROR DRT-1231] Pin u_edge.g_centroid\[2\].u_centroid.g_group\[0\].slice\[24\]$_DFF_P_/SI does not have access point
+
+The script's retry, which routes the named pin's net again, never ran,
+because the Tcl error carries only the message ID and not the pin. The
+routed base (c8) stands, and its hold and slew misses stay open. A smaller
+ECO (a margin near 6 ps) and a way to read the failing pin are the next
+steps.
+
+Run s2 is the second whole sign-off run on c8, with the configuration of
+this commit: scan under ``[[inserted]]``, the merged result address under
+``[[retimed]]``, ``test_mode`` under ``[[allow]]``, the feed points at the
+tile's 25 um landing pitch, and the SRAM model that finds its instance in
+the netlist.

@@ -118,9 +118,102 @@ figure here is an estimate until sign-off.
      - not run
      - clk skew 130.7 ps at SS
 
-Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2) and
-``cluster_cts.rst`` (c5, c6). Run t3 is a first trial of the tile's tree; its
-setup miss was still being read when this table was written and has no
-record yet.
-The layout pictures are ``plover_cluster_place.png`` (c2) and
-``plover_tile_place.png`` (t1).
+   * - c7
+     - cluster
+     - 8f57a03 (scripts)
+     - clock tree
+     - -0.6
+     - -0.6
+     - SS +6.6, FF -1.6
+     - not run
+     - not run
+     - 411 clock gates, spread 96.9 ps
+   * - c8
+     - cluster
+     - 8f57a03 (scripts)
+     - routed
+     - +11.8
+     - 0
+     - SS +8.7, FF -6.5 (6 endpoints)
+     - 0
+     - 0
+     - 56,727 cells, 57.6%
+   * - s1
+     - cluster
+     - c8, configuration before 8f57a03
+     - sign-off
+     - met
+     - 0
+     - FF -7.0 (7 endpoints)
+     - 0
+     - clean
+     - IR 0.68% VDD, 0.77% VSS over whole pins
+   * - c9
+     - cluster
+     - 8f57a03, c8
+     - ECO
+     - not run
+     - not run
+     - stopped (DRT-1231)
+     - not run
+     - not run
+     - 1,087 hold buffers placed, route stopped twice
+   * - s2
+     - cluster
+     - c8, configuration of this commit
+     - sign-off
+     - met
+     - 0
+     - FF -7.0 (7 endpoints)
+     - 0
+     - clean
+     - IR S2IR at the landing points
+   * - t4
+     - tile
+     - before 8f57a03
+     - global route
+     - -555.6
+     - -5,121.2
+     - SS +23.2, FF +5.3
+     - 0
+     - not run
+     - 101 slew pins, clk skew 151.4 ps
+   * - t4s
+     - tile
+     - t4 routed, configuration of this commit
+     - sign-off
+     - -740
+     - not kept
+     - FF -75 (scan inputs)
+     - 0
+     - 1 marker (V1.S.2)
+     - 17 checks failed, see ``tile_route.rst``
+   * - t5
+     - tile
+     - 8f57a03
+     - global route
+     - -732.6
+     - -3,582.0
+     - SS +12.0, FF -6.4
+     - 0
+     - not run
+     - stray port buffers in the channel
+   * - t5b
+     - tile
+     - T5BCOMMIT
+     - global route
+     - -11.5
+     - -24.9
+     - SS +11.2, FF +3.2
+     - 0
+     - not run
+     - 23,362 spine cells, clk skew 114.0 ps
+
+Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2),
+``cluster_cts.rst`` (c5, c6), ``cluster_route.rst`` (c7 to c9, s1, s2) and
+``tile_route.rst`` (t3 to t5b, t4s). Run t3 was a first trial of the tile's
+tree; its miss came from the same two causes that t4 shows.
+The layout pictures are ``plover_cluster_place.png`` (c2),
+``plover_tile_place.png`` (t1) and ``plover_cluster_route.png`` (c8); the IR
+maps ``plover_cluster_ir_VDD.png`` and ``plover_cluster_ir_VSS.png`` are drawn
+from s2 by ``make ir-maps``.

@@ -51,12 +51,22 @@ the pins again; the same regions are now set ahead of it
 scripts created had the names of their output nets, which the Verilog of
 the netlist cannot hold; the nets are now named apart.
 
-Run t4's global route was carried on to detailed routing and GDS as run
-r1, so that a whole sign-off run of the tile stands on record while run t5
-rebuilds the tile with these fixes.
+Run t4's global route was carried on to detailed routing and GDS, so that a
+whole sign-off run of the tile stands on record while run t5 rebuilds the
+tile with these fixes. Its final report stopped on the grid check::
 
-Run t5 (this commit's scripts) placed and built the tree again. At the
-clock tree, on placement parasitics:
+    [WARNING PSM-0039] Unconnected instance PHY_EDGE_ROW_536_2_Right_2576/VSS at location (28.998um, 145.800um).
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+Rows of 0.65 um remain between the neighbor-list SRAM's halo and the south
+and north-west clusters' halos. They hold end caps only, and no M5 strap
+crosses them, so their rails float. Rows narrower than 2 um are now removed
+with their caps at the tap stage (``narrow_rows.tcl``); t4's routed
+database and t5's placed one had the same script applied, which also takes
+out the rails and the M1 to M2 vias along them.
+
+Run t5 placed and built the tree again. At the clock tree, on placement
+parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +86,19 @@ clock tree, on placement parasitics:
    * - stall leg, st_req to the spine's gates
      - 348 to 382 ps
      - 347 to 381 ps (budget 471 ps)
+
+At t5's global route (16 minutes, no overflow after 20 extra passes) the
+functional scan paths still failed, by up to 732.6 ps at ``scan_out[14]``::
+
+    wire9339 354.0 154.7
+    wire9338 193.7 1.4
+    wire6499 194.9 74.5
+    chain_port_scan_out_14 323.4 155.2
+    scan_out[14] 321.588 0.0
+
+Placement's repair had buffered the port nets towards the ports, and the
+buffers that could not stand over a cluster were legalized into the channel
+between the south clusters, 130 um off the path. Run t5b removes those
+buffers (115 of them) when it puts the port buffers at the spine's edge, and
+marks the wire from each port buffer to its pin, which runs over the cluster
+on M7, as not to be touched by repair.

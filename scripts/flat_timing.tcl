@@ -15,14 +15,18 @@ proc fail {message} {
 
 # libraries of the corner
 switch $corner {
-  slow { set pattern {*_SS_nldm_*} }
-  fast { set pattern {*_FF_nldm_*} }
+  slow { set tag SS }
+  fast { set tag FF }
   default { error "unknown corner $corner" }
 }
 set libraries {}
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    lappend libraries {*}[glob -nocomplain $kit/asap7sc7p5t_${group}_${vt}_[string trim $pattern *]*]
+    set found [glob -nocomplain $kit/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*]
+    if {[llength $found] != 1} {
+      error "expected one $group $vt $tag library, found [llength $found]"
+    }
+    lappend libraries {*}$found
   }
 }
 lappend libraries $kit/fakeram_256x128.lib $kit/fakeram7_2048x39.lib
@@ -34,7 +38,7 @@ foreach library $libraries {
 read_verilog $::env(CLUSTER_NETLIST)
 read_verilog $::env(TILE_NETLIST)
 link_design plover_tile
-set clusters [lsort [get_full_name [get_cells -filter "ref_name == plover_cluster"]]]
+set clusters [lsort [lmap cell [get_cells -filter "ref_name == plover_cluster"] {get_full_name $cell}]]
 if {[llength $clusters] != 4} {
   error "expected four cluster copies, found [llength $clusters]"
 }
@@ -75,7 +79,7 @@ foreach delay {max min} check {setup hold} {
 }
 
 # insertion and skew over the registers of each clock, the clusters' flops included
-foreach clock [get_full_name [all_clocks]] {
+foreach clock [lmap clock_object [all_clocks] {get_full_name $clock_object}] {
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
@@ -118,7 +122,6 @@ if {$mode in {func mbist}} {
     set request [get_pins $source/st_req]
     foreach target [concat $clusters top] {
       set ends [dict get $enables $target]
-      set stall [expr {$target eq "top" ? "" : [get_full_name [get_pins $target/st_stall]]}]
       if {![llength $ends]} {
         fail "no clock-gate enable in $target"
         continue
@@ -128,15 +131,28 @@ if {$mode in {func mbist}} {
         fail "no stall path from $source to $target"
         continue
       }
+      # in the flat netlist the cluster pins are hierarchical and carry no point of their own, so the request leg
+      # ends at the source cluster's last leaf pin and the stall leg at the target cluster's first
       set points [get_property $path points]
       set launch [get_property [lindex $points 0] arrival]
       set at_request ""
       set at_stall ""
+      set left_source 0
       foreach point $points {
         set name [get_full_name [get_property $point pin]]
-        if {$name eq [get_full_name $request]} { set at_request [get_property $point arrival] }
-        if {$name eq $stall} { set at_stall [get_property $point arrival] }
+        if {!$left_source && [string match $source/* $name]} {
+          set at_request [get_property $point arrival]
+        } else {
+          set left_source 1
+        }
+        if {$target ne "top" && $at_stall eq "" && $left_source && [string match $target/* $name]} {
+          set at_stall [get_property $point arrival]
+        }
         set at_end [get_property $point arrival]
+      }
+      if {$at_request eq "" || ($target ne "top" && $at_stall eq "")} {
+        fail "stall path from $source to $target does not cross the cluster boundaries"
+        continue
       }
       set slack [get_property $path slack]
       set request_leg [expr {$at_request - $launch}]

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/plover_cluster/results/asap7/plover_cluster/base/1_2_yosys.v"
-odb = "build/flow/plover_cluster/results/asap7/plover_cluster/eco/6_final.odb"
-gds = "build/flow/plover_cluster/results/asap7/plover_cluster/eco/6_final.gds"
+odb = "build/flow/plover_cluster/results/asap7/plover_cluster/base/6_final.odb"
+gds = "build/flow/plover_cluster/results/asap7/plover_cluster/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -103,7 +103,7 @@ proc unbuffer_port {block bterm} {
     }
     odb::dbNet_destroy $far_side
   }
-  utl::error FLW 981 "more than 32 buffers on [$bterm getName]"
+  utl::error FLW 984 "more than 32 buffers on [$bterm getName]"
 }
 
 set port_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]

@@ -40,11 +40,17 @@ set rails 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ni {M1 M2}} continue
       if {[$wire xMax] - [$wire xMin] >= $min_width || [$wire yMax] - [$wire yMin] >= $min_width} continue
+      if {[$wire isVia]} {
+        # the M1 to M2 via arrays along the rails
+        set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+        if {[$wire getWireShapeType] ne "FOLLOWPIN" || [[$via getBottomLayer] getName] ne "M1"} continue
+      } elseif {[[$wire getTechLayer] getName] ni {M1 M2}} {
+        continue
+      }
       odb::dbSBox_destroy $wire
       incr rails
     }
   }
 }
-utl::info FLW 961 "[llength $narrow] rows narrower than $::env(MIN_ROW_WIDTH) um removed with $removed physical cells and $rails rail segments"
+utl::info FLW 961 "[llength $narrow] rows narrower than $::env(MIN_ROW_WIDTH) um removed with $removed physical cells and $rails rail segments and vias"
