@@ -102,3 +102,31 @@ between the south clusters, 130 um off the path. Run t5b removes those
 buffers (115 of them) when it puts the port buffers at the spine's edge, and
 marks the wire from each port buffer to its pin, which runs over the cluster
 on M7, as not to be touched by repair.
+
+Run t4s is the whole ``signoff run signoff/plover_tile.toml`` on t4's routed
+layout (``-D work=build/r1/flow/plover_tile``), with the routed cluster's
+views and GDS (c8) standing in for the clusters::
+
+    PASS lock, rebuilt, size, placement, design, corners, bench, coverage, exceptions, constrained, sdc, routing, mutants, goals
+    ERROR rtl, structure, crossings, equiv, power, ir, gatesim: Failed to detect width for identifier \chain_port_scan_in_11
+    FAIL grid         12 supply pins are on no net of their kind: stall_or_south/VDD, stall_or_south/VSS, ...
+    FAIL parasitics   87 of 24472 loaded nets have no or partial parasitics: chain_port_scan_out_3, ...
+    FAIL electrical   slew/func/SS: 136 pins over; worst wire9476/A 1.413 ns (at most 0.32)
+    FAIL slack        output_setup/func/SS: -0.74004 ns, u_cluster_1/scan_out[7] to scan_out[15]; hold/shift/FF: -0.075481 ns, scan_in[11] to u_cluster_1/scan_in[3]
+    FAIL clocks       port_skew/func/SS/clk: 0.061151 ns (at most 0.04715), u_sequencer.g_weight_slice[0].slice_data[15]$_DFF_P_/CLK
+    FAIL macros       lef/plover_cluster: 10 differences from the LEF that the layout was made with
+    FAIL lvs          2 shorts into u_cluster_2 and u_cluster_3
+    FAIL drc          1 of V1.S.2 at (170.85, 171.35)
+    FAIL levels, ERROR record
+
+Figures: 18,493 cells at synthesis, die 142,420 um², 458,560 um of wire,
+setup -740 ps and hold -75 ps, all on the scan ports. The tile's own
+functional paths met.
+
+Every failure but the DRC marker, the clock-gated port registers and the
+scan input wires is traced to a cause that t5 or t5b removes: the chain
+ports' placement, the clock-tree abstract of the cluster (``macros`` and the
+shorts in ``lvs``), instances and nets of one name in the netlist (which the
+Verilog reader rejects, so seven checks could not run), and cells added after
+the grid without supply. The slew of the scan input wires over the cluster,
+the port skew of the sequencer's gated registers and the DRC marker are open.

@@ -134,7 +134,13 @@ if {$mode in {func mbist}} {
       # in the flat netlist the cluster pins are hierarchical and carry no point of their own, so the request leg
       # ends at the source cluster's last leaf pin and the stall leg at the target cluster's first
       set points [get_property $path points]
-      set launch [get_property [lindex $points 0] arrival]
+      # the points start at the register's output, so the request leg counts from its clock pin's arrival
+      set start [get_full_name [get_property $path startpoint]]
+      if {![regsub {/(QN|Q)$} $start /CLK clock_pin]} {
+        fail "stall path from $source starts at $start, not at a register output"
+        continue
+      }
+      set launch [get_property [get_pins $clock_pin] arrival_max_rise]
       set at_request ""
       set at_stall ""
       set left_source 0
