@@ -208,12 +208,33 @@ figure here is an estimate until sign-off.
      - 0
      - not run
      - 23,362 spine cells, clk skew 114.0 ps
+   * - t5b
+     - tile
+     - 17b6dc9
+     - routed
+     - -55.9
+     - -387.9
+     - SS +10.5, FF -1.7
+     - 0
+     - 0
+     - 107 slew pins, clk skew 124.5 ps
+   * - t5s
+     - tile
+     - t5b, configuration of 17b6dc9
+     - sign-off
+     - -58.3
+     - not kept
+     - FF -1.1 (1 endpoint)
+     - 0
+     - 3 V1.S.2 markers
+     - IR 8.7% VDD, 7.0% VSS
 
 Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2),
 ``cluster_cts.rst`` (c5, c6), ``cluster_route.rst`` (c7 to c9, s1, s2) and
-``tile_route.rst`` (t3 to t5b, t4s). Run t3 was a first trial of the tile's
+``tile_route.rst`` (t3 to t5b, t4s, t5s). Run t3 was a first trial of the tile's
 tree; its miss came from the same two causes that t4 shows.
 The layout pictures are ``plover_cluster_place.png`` (c2),
-``plover_tile_place.png`` (t1) and ``plover_cluster_route.png`` (c8); the IR
+``plover_tile_place.png`` (t1), ``plover_cluster_route.png`` (c8) and
+``plover_tile_route.png`` (t5b); the IR
 maps ``plover_cluster_ir_VDD.png`` and ``plover_cluster_ir_VSS.png`` are drawn
 from s2 by ``make ir-maps``.

@@ -130,3 +130,103 @@ shorts in ``lvs``), instances and nets of one name in the netlist (which the
 Verilog reader rejects, so seven checks could not run), and cells added after
 the grid without supply. The slew of the scan input wires over the cluster,
 the port skew of the sequencer's gated registers and the DRC marker are open.
+
+Run t5b is t5's placement with those buffers removed, taken through the
+tree, global route (no overflow, 17 minutes), detailed route (1 h 9 min on
+eight threads, no violation) and the final report. The narrow rows and their
+rails were taken out of t5's placed database by ``narrow_rows.tcl`` before
+the tree, and the M1 to M2 vias along those rails out of the global-route
+database before detailed routing. The chain ports' output nets kept their
+ports' names while the ports moved to the new buffers, which the written
+Verilog reads as one net through the buffer; ``port_net_names.tcl`` swapped
+the names on the routed database, and the tree stage now runs it.
+
+The flow's final report (extracted parasitics, ``report_stage.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t4, global route
+     - t5b, global route
+     - t5b, routed
+   * - func setup WNS at SS
+     - -555.6 ps
+     - -11.5 ps (4 endpoints)
+     - -55.9 ps (16 endpoints, 13 on scan paths)
+   * - func hold WNS at SS / FF
+     - +23.2 / +5.3 ps
+     - +11.2 / +3.2 ps
+     - +10.5 / -1.7 ps
+   * - shift hold WNS at FF
+     - not kept
+     - +4.0 ps
+     - -7.8 ps
+   * - slew violations
+     - 101
+     - 72
+     - 107
+   * - clk insertion at SS, mean and skew
+     - 423.4 ps, 151.4 ps
+     - 542.3 ps, 114.0 ps
+     - 511.0 ps, 124.5 ps
+   * - stall leg to the st_stall pins
+     - 121 to 157 ps
+     - 108 to 147 ps
+     - 105 to 183 ps (budget 189 ps)
+   * - stall leg to the spine's gates
+     - 349 to 382 ps
+     - 333 to 369 ps
+     - 298 to 376 ps (budget 471 ps)
+
+The routed setup misses are the functional-mode timing of the chains through
+the clusters (``u_cluster_0/scan_in[5]`` -55.9 ps, ``scan_out[15]``
+-32.9 ps) and three ``u_result_streamer.buffer_data`` registers (-5.1 ps).
+Most slew violations are the scan input ports' wires over the clusters.
+
+Run t5s is the whole ``signoff run signoff/plover_tile.toml`` on t5b, with
+the routed cluster's (c8) views and GDS::
+
+    OPEN  slack        setup/func/SS: -0.058275 ns (at least 0), scan_in[5] to u_cluster_0/scan_in[5]; 17 of 11219 endpoints miss
+    OPEN  slack        hold/shift/FF: -0.007798 ns (at least 0), u_core_registers.cross_rdata[1]$_SDFFE_PN0P_/QN to u_ring_node.answer_rdata[1]$_DFFE_PP_/D; 21 of 11217 endpoints miss
+    OPEN  electrical   slew/func/SS: 107 pins over; worst chain_port_scan_in_14/A 0.748 ns (at most 0.32)
+    OPEN  clocks       port_skew/func/SS/clk: 0.052405 ns (at most 0.04715); slew/func/TT: 64.69 ps (at most 60), u_weight_store.u_weight_bist.check_value$_SDFF_PP0_/CLK
+    OPEN  ir           drop/VDD: 8.7063 % (at most 1.8), 60.9 mV at u_cluster_3 (276.729, 77.403); drop/VSS: 7.0053 % (at most 1.8)
+    OPEN  drc          rule/V1.S.2: 3 of 'Min. corner-to-corner spacing between two V1 instances'
+    OPEN  crossings    48 crossings with no [[crossing]] entry (func and mbist), 2 (capture)
+    OPEN  levels, record
+    figures: synth_cells=18493 die_area_um2=1.4242e+05 cell_area_um2=3410.4 wire_length_um=4.3925e+05 power_mw=231.56 setup_slack_ns=-0.058275 hold_slack_ns=-0.007798
+
+Equivalence with the synthesized netlist, the RTL match, the gate-level
+bench (25 runs), structure, power, the LVS trace, routing, parasitics, the
+grid and the macros all passed; they are reported as failed only because the
+pending list still held rows for t4s's faults, which are now removed. The
+crossings are now listed (synchronizers for the handshake levels, the two
+resets, and the address, data and answer registers as qualified by them),
+and a crossings-only run on t5b passes them.
+
+The IR map (``plover_tile_ir_VDD.png``) shows the drop rising from the
+spine's east and west ends to its centre, so the spine's cells draw their
+current along the spine rather than from the bumps above them. The grid's
+connection from the M7 straps down into the spine is the first thing to
+read in the next pass, together with the M7 and M8 that feed each cluster's
+49.7 mW.
+
+Flat timing (``make flat-timing``) read t5s's and s2's sign-off netlists and
+parasitics, with the cluster's parasitics for each of the four copies. At SS
+in func mode::
+
+    func slow setup worst slack -65.2 ps at u_cluster_0/gather_data[14]$_DFF_P_/SI
+    func slow hold worst slack -0.9 ps at u_stream_input.buffer_data[0][108]$_DFFE_PP_/D
+    func slow clock clk: 28811 register clock pins, insertion 425.1 to 614.5 ps, mean 498.6 ps, skew 189.5 ps
+    func slow stall u_cluster_1 to u_cluster_2: request 99.5 ps (budget 141.4), spread 155.7 ps (budget 188.6), enable 382.3 ps (budget 282.9), slack 41.3 ps
+    func slow stall u_cluster_0 to top gates: request 99.4 ps (budget 141.4), request to gate enable 299.8 ps (budget 471.5), slack 437.5 ps
+
+Every stall path meets (33.7 to 437.5 ps of slack), but the leg from each
+cluster's ``st_stall`` pin to its last clock-gate enable is 382 ps against
+the 30% (283 ps) share, so the cluster uses about 100 ps of the 35% that the
+plan keeps for the gate's setup, early clock, uncertainty and OCV. The first
+runs of the script lacked the tree-built flag, so the port budgets counted
+from an ideal clock (hold -527 ps on the ring inputs), and crashed the timer
+when a pin was looked up by name; both are fixed, and the numbers above come
+from the fixed script.

@@ -49,18 +49,29 @@ foreach cluster $clusters {
   read_spef -path $cluster $::env(CLUSTER_SPEF)
 }
 
+# the port budgets count from the built tree's mean arrival only once the tree is marked as built
+set ::clock_tree_built 1
 read_sdc constraints/plover_tile.$mode.sdc
 set_propagated_clock [all_clocks]
 
-# every loaded net annotated
+# every loaded net annotated; the tree builder's dummy loads drive no net and are left out
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
   error "no annotation summary in: $annotation"
 }
+set unannotated 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr unannotated
+  }
+}
 if {$unannotated > 0} {
-  fail "$unannotated drivers without parasitics"
+  fail "$unannotated drivers of loaded nets without parasitics"
 }
 
 # worst slack
@@ -75,16 +86,19 @@ foreach delay {max min} check {setup hold} {
   puts [format "%s %s %s worst slack %.1f ps at %s" $mode $corner $check $slack $endpoint]
   if {$slack < 0} {
     fail [format "%s slack %.1f ps at %s" $check $slack $endpoint]
+    report_checks -path_delay $delay -format full_clock_expanded -digits 1
   }
 }
 
 # insertion and skew over the registers of each clock, the clusters' flops included
+set clock_arrivals [dict create]
 foreach clock [lmap clock_object [all_clocks] {get_full_name $clock_object}] {
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
       lappend arrivals $arrival
+      dict set clock_arrivals [get_full_name $pin] $arrival
     }
   }
   if {![llength $arrivals]} continue
@@ -136,11 +150,11 @@ if {$mode in {func mbist}} {
       set points [get_property $path points]
       # the points start at the register's output, so the request leg counts from its clock pin's arrival
       set start [get_full_name [get_property $path startpoint]]
-      if {![regsub {/(QN|Q)$} $start /CLK clock_pin]} {
-        fail "stall path from $source starts at $start, not at a register output"
+      if {![regsub {/(QN|Q)$} $start /CLK clock_pin] || ![dict exists $clock_arrivals $clock_pin]} {
+        fail "no clock arrival for the register that starts the stall path from $source ($start)"
         continue
       }
-      set launch [get_property [get_pins $clock_pin] arrival_max_rise]
+      set launch [dict get $clock_arrivals $clock_pin]
       set at_request ""
       set at_stall ""
       set left_source 0

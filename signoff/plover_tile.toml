@@ -53,3 +53,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched at the clock tree stage"
+
+# the register ring's crossing into the core: request and acknowledge levels are synchronized, and the
+# address, data and answer registers load only on the synchronized handshake while the other side holds them
+[[crossing]]
+scheme = "synchroniser"
+from = ["ports_open", "u_core_registers.cross_ack", "u_ring_node.cross_req"]
+reason = "single-bit levels of the handshake and the core's ready state, each through a two-stage synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.g_bit[*].u_first"]
+reason = "the core reset is asynchronous at the port and synchronized into the core clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.g_bit[*].u_first"]
+reason = "the ring reset is asynchronous at the port and synchronized into the ring clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n_reg"]
+reason = "the ring's synchronized reset reaches the core only through the ring-ready synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cross_write", "u_ring_node.cross_addr", "u_ring_node.cross_wdata"]
+to = ["u_core_registers.request_write", "u_core_registers.request_addr", "u_core_registers.request_wdata"]
+reason = "held by the ring side from request to acknowledge; loaded in the core only when the synchronized request is taken"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_registers.cross_rdata", "u_core_registers.cross_bad"]
+to = ["u_ring_node.answer_rdata", "u_ring_node.answer_bad"]
+reason = "held by the core side while it acknowledges; loaded in the ring only when the synchronized acknowledge meets its request"

@@ -136,6 +136,7 @@ for {set chain 0} {$chain < 32} {incr chain} {
   }
 }
 utl::info FLW 983 "chain ports: $removed placement buffers removed, a buffer at the spine's south edge for each of 64 pins"
+source $::env(TILE_FLOW)/port_net_names.tcl
 
 # clock nets route on M4 to M7, so their estimate takes M5 in place of the platform's 51 ohm/um
 set_wire_rc -clock -layer M5
