@@ -230,3 +230,37 @@ runs of the script lacked the tree-built flag, so the port budgets counted
 from an ideal clock (hold -527 ps on the ring inputs), and crashed the timer
 when a pin was looked up by name; both are fixed, and the numbers above come
 from the fixed script.
+
+.. list-table:: Flat timing of t5s and s2, worst slack by mode and corner
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - hold at SS
+     - hold at FF
+     - stall legs over budget
+   * - func
+     - -65.2 ps (chain into cluster 0)
+     - -0.9 ps (input stream)
+     - -3.5 ps (cluster 2 FIFO scan input)
+     - 16 enable legs of 20 paths
+   * - mbist
+     - -65.2 ps
+     - -0.9 ps
+     - -3.5 ps
+     - 16 enable legs of 20 paths
+   * - shift
+     - met
+     - -2.9 ps (input stream)
+     - -7.8 ps (ring answer register)
+     - not checked in test modes
+   * - capture
+     - met
+     - -16.3 ps (input stream)
+     - -7.8 ps (ring answer register)
+     - not checked in test modes
+
+In the test modes the flat session finds only 5,366 register clock pins on
+``scan_clk`` against 28,811 on ``clk`` in func mode, so the clusters' flops
+are not all reached by the test clock there; this is not explained yet, and
+the test-mode rows above cover only what was reached.
