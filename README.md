@@ -88,9 +88,14 @@ to 571 in the top's core domain, one of 270 in the ring domain) and shifted
 through every chain of both final netlists (`make cluster-scan-shift
 tile-scan-shift`, 29,059 flops in 40 chains); both levels routed to GDS with
 equivalence, gate-level bench, LVS trace, routing and power passing in
-`signoff` (runs s2 and t5s).
+`signoff` (runs s2 and t5s); the hand-off views of both levels (GDS, LEF,
+Liberty at the slow, typical and fast corners each written in its own
+session, netlist, SPEF, and for the tile the SDC of each mode as read on the
+layout). The tile's views of t5b were written by the commands of `make
+tile-views` run by hand, since the tree script changed after t5b and make
+would rebuild from the tree.
 
-CI (`.ci/run`) passed at commit 17b6dc9 in 26 minutes 15 seconds on 15 cores,
+CI (`.ci/run`) passed at commit 39f5caf in 22 minutes 39 seconds on 15 cores,
 against an aim of 20; most of it is the cluster's synthesis and placement.
 
 Open, each with its figure in `signoff/pending` and the run records:
