@@ -15,9 +15,9 @@ The design is **not signed off**. Both levels are routed to GDS with no
 router violation and have whole `signoff` runs on record: the cluster (run
 s2) fails only on 7 ps of hold at FF, four slew pins and its share of IR
 drop; the tile (run t5s, layout t5b) fails on the functional timing of the
-scan chains through the clusters (-58 ps), the scan inputs' slew, clock
-slew and port skew on a few pins, and IR drop far over its share. RTL is
-frozen at commit f4031cc.
+scan chains through the clusters (-58 ps), 7.8 ps of hold in shift mode,
+the scan inputs' slew, clock slew and port skew on a few pins, and IR drop
+far over its share. RTL is frozen at commit f4031cc.
 
 ## Targets
 
@@ -29,7 +29,7 @@ rests on the kit's typical-only abstract model.
 | target | specification | measured | state |
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | cluster met in every mode (s2); tile -58 ps on 17 scan-chain endpoints in func mode (t5s) | open |
-| hold at SS and FF | slack >= 0 | cluster -7.0 ps at FF on 7 endpoints (s2); tile -1.1 ps at FF on one endpoint (t5s) | open |
+| hold at SS and FF | slack >= 0 | cluster -7.0 ps at FF on 7 endpoints (s2); tile -7.8 ps at FF in shift mode on 21 ring answer registers, -1.1 ps in func mode (t5s) | open |
 | static IR drop at 1.25x peak power | <= 3% per rail (0.6% cluster, 1.8% tile at 1x) | cluster 0.82% VDD, 0.94% VSS (s2, fed at the tile's landing points); tile 8.7% VDD, 7.0% VSS (t5s) | open |
 | SLVT share | <= 35% of cells | cluster 11.5% routed, spine 4.6% at t5b's clock tree (`make cluster-vt tile-vt`) | met |
 | cluster utilization at RTL freeze | 54% | 54.0% (12,467.7 um² of cells and SRAMs on 23,090 um² of core at the freeze netlist) | met, outline derived in the specification |
