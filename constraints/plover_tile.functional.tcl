@@ -31,6 +31,11 @@ set_input_delay {*}$core -max 380 $core_test_inputs
 set_input_delay {*}$core -min 0 $core_test_inputs
 set_output_delay {*}$core -max 380 $core_test_outputs
 set_output_delay {*}$core -min 0 $core_test_outputs
+# scan_en is held low in this mode, so every scan flop takes its functional input and scan_in reaches no
+# register; the bench drives random scan_in and checks that scan_en stays low in every functional run
+set_false_path -from [get_ports scan_in[*]]
+# scan_out only shows the last flop of each chain, which has no defined value outside shift mode
+set_false_path -to [get_ports scan_out[*]]
 
 # register ring, 1.8 ns outside
 set ring [at_mean_arrival ring_clk]

@@ -6,7 +6,10 @@ in it and were given only the customer's requirements and the architecture.
 They worked concrete cases through it step by step, recomputed its budgets,
 and reported only faults that they could show with a failing case. Rows R1 to
 R9 come from the review of the first architecture. Rows R10 to R14 come from
-the same kind of review of the later changes to loads, resets and the ring.
+the same kind of review of the later changes to loads, resets and the ring,
+and rows R15 to R17 from the review of the power grid's derivation (the
+specification's Power section), given only the requirements and that
+derivation.
 Every fix below is part of the specification or the interface manual, and
 each row names the check that shows it. Named bench runs belong to the
 tile's testbench.
@@ -149,6 +152,39 @@ tile's testbench.
        run of another length is discarded, and after a ring reset input is
        ignored until ``valid`` has been low for a cycle.
      - bench runs ``ring`` and ``ring_reset``
+
+   * - R15
+     - Each centre column feeds two clusters, 142 mA a rail, along one line
+       8.5 um from a bump column whose VDD bumps are 100 um apart. Solved as
+       a resistor grid with those bumps carrying 24 to 30 mA each, the drop
+       at the worst cluster pin is 14.7 to 15.3 mV (2.1 to 2.2%) against the
+       1.8% share, while the hand sum allows 11 mV.
+     - high
+     - Not changed. OpenROAD's static analysis, which sign-off uses, reads
+       1.58% on VDD and 1.56% on VSS for this grid on the t5b layout at the
+       t5s workload's power, and 8.71% for the old grid, exactly sign-off's
+       t5s figure, so the two solutions differ in the model, not the inputs.
+       The hand sum now says that its margin rests on that figure. Declaring
+       each M6 supply strap of the cluster's abstract as one pin shape for
+       each landing span, which makes the analysis draw the current at the
+       landings, is held back, since it changes only the analysis.
+     - the tile's ``ir`` check in its sign-off run
+   * - R16
+     - The hand sum had no V7 or V8 term, and the V7 array size was not
+       given. The centre column's VDD strap carries 60 to 68% of each pin's
+       current, about 1.8 mA an array, and V6 comes to 2.0 to 2.35 mV rather
+       than 1.7 mV.
+     - medium
+     - V7 arrays (24 x 9 cuts) and V8 arrays (6 x 6) are given, with V7 and
+       V8 terms in the hand sum.
+     - the tile's ``ir`` check in its sign-off run
+   * - R17
+     - 2 um straps with 1 um spacing also fit a 6 um pair pitch and give each
+       rail 33.3% of M8 and M9 instead of 31.7%, 5% less resistance.
+     - low
+     - Kept at 1.9 um for a margin to the deck's width rule, which is checked
+       by sizing at exactly 2 um. The reason is stated.
+     - ``drc`` in the tile's sign-off run
 
 The review of the first architecture also corrected the cluster pin layer to
 M5, the vertical layer that crosses the spine edge, since M4 and M6 are

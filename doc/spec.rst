@@ -407,6 +407,12 @@ The clock gates in the top take their enable from the OR within the 20% and
 30% legs together. In the cluster's constraints ``st_stall`` arrives at 35%
 of the period, after the first two legs, and ``st_req`` must leave by 15%.
 
+The whole path's setup slack is the requirement. It must not be negative in
+flat timing at SS, with every cluster copy's netlist and parasitics. The
+shares are design budgets. The cluster's constraints hold the first leg to its
+15% but give the third leg and the remainder 65% together, so a leg over its
+share is reported with its path and is not a failure while the path meets.
+
 The exact ``st_req`` rule, the FIFO depth against the credit count, the
 credit timing and the arbitration order are checked by Murphi models of
 the gather protocol and the stall pipeline, written alongside the RTL. The
@@ -510,6 +516,18 @@ are ICG cells behind ``plover_clock_gate``, with SE tied to ``scan_en``.
    * - mbist
      - ``clk``, ``ring_clk``
      - as func, with the BIST select registers set to 1 by case analysis
+
+In func and mbist mode ``scan_in`` is ignored, because every scan flop
+selects its functional input while ``scan_en`` is low. ``scan_out`` shows the
+last flop of each chain and carries no defined value in these modes. It is a
+test output, valid only in shift mode, and not a control output. The paths
+from ``scan_in`` and to ``scan_out`` are therefore false in func and mbist.
+Every run of the tile's bench drives fresh random values on all 40
+``scan_in`` bits in every cycle and fails if ``scan_en`` is high at any clock
+edge. The func runs (workload, two_layer, stalls, core_reset, ring_reset,
+reset_min, refusal, requant and ring) and the mbist runs (bist and
+bist_stuck) check both modes, on the final netlists too, where ``scan_in``
+reaches the chains, in sign-off's gate-level simulation.
 
 Setup is closed at SS (0.63 V, 100 C) with 28 ps of uncertainty, and hold at
 SS and FF with 8 ps, both with 5% OCV. LVT is the main flavor, for the flops
@@ -725,13 +743,16 @@ enters, with its pins towards the spine. SRAMs keep their drawn orientation
 or a mirror of it and are never rotated.
 
 The clock, reset, streams and neighbor link enter on the west edge. The ring,
-its clock and reset, and the scan and test ports are on the south edge. The
-ring, clock and test controls reach the spine through the SW-SE channel. The
-ports of the 32 chains that pass through the clusters stand under the
-clusters' scan pins, which sit 34 um from each cluster's outer edge, in the
-nearest part of the M7 band period that is not reserved. Their wires run
-straight up over a south cluster on M7 to a buffer at the spine's south edge.
-The top's own chains have their ports on the south edge of the west column.
+its clock and reset, and the scan and test ports are on the south edge, only
+at the foot of the SW-SE channel and of the west column, so that no tile net
+crosses a cluster, where no repeater can stand. The ring, the clock and test
+controls and the chains of the east clusters (1 and 3) enter in the channel.
+The chains of the west clusters (0 and 2) and the top's own chains enter at
+the foot of the west column. Each chain pin through a cluster has a buffer
+beside it and a repeater where the channel or column meets the spine, and the
+spine's part of the wire is buffered by the flow. With these ports under the
+clusters, their wires ran about 150 um over a cluster on M7 and reached
+748 ps of slew against 320 ps (run t5s).
 
 Inside a cluster, in the NW frame with the spine to the south, the four
 SRAMs stand in a row along the north edge as two mirrored pairs, each pair
@@ -745,26 +766,15 @@ Routing layers
 Clusters route signals on M1 to M6 and the tile on M1 to M7. M8 and M9 carry
 only power. The chip reserves a third of the M7 tracks over the tile for
 north-south buses that cross it. The reservation is made with M7 routing
-blockages in bands spread across the tile, each narrower than 25 um, and the
-tile's own M7 wires and straps use the other two thirds. Spine-to-cluster
-signals cross at the abutment on M5, the vertical layer that crosses the
-horizontal spine edge, and stay off M7. Cluster pins are on M5.
+blockages, one in each of 15 band periods across the core (23.6 um each), so
+every band is 7.9 um wide. The bands are shifted so that the clusters' centre
+columns fall in the middle of the free stretches, where the grid's M7 pairs
+stand (see Power). The tile's own M7 wires and straps use the other two thirds.
+Spine-to-cluster signals cross at the abutment on M5, the vertical layer that
+crosses the horizontal spine edge, and stay off M7. Cluster pins are on M5.
 
 Power
 -----
-
-Supply enters only from bumps at a 50 um pitch, alternating VDD and VSS over
-the whole tile. Each bump lands on an M9 strap, M8 straps join the M9 straps
-to the tile's M7, and every bump is a feed point in the sign-off
-configuration.
-
-The cluster's grid ends in M6 straps, which are its power pins. The tile's M7
-straps land on them at a pitch of 25 um or less over every cluster, which is
-why the reserved M7 bands must be narrower than 25 um. The cluster's IR
-analysis is fed at those landing points rather than along its whole M6 pins,
-so the drop along M6 between landings is counted at the cluster level. With
-landings 40 um apart that drop would be about 0.66% and would be counted at
-neither level.
 
 The limit is a static drop of 3% per rail at 1.25 times the peak workload's
 power. Static drop scales with current, so the budget at the workload's own
@@ -779,10 +789,10 @@ follows.
      - budget
    * - tile
      - bumps to cluster pins and spine cells
-     - 1.8%
+     - 1.8% (12.6 mV)
    * - cluster
      - cluster pins to its cells
-     - 0.6%
+     - 0.6% (4.2 mV)
 
 The peak workload is the sustained workload with random, nonzero INT8
 features and weights, which keeps all four MAC arrays busy every cycle. Its
@@ -790,6 +800,134 @@ activity comes from the testbench's workload run. SRAM power for IR is
 counted as 4 mW for each 256x128 and 3 mW for the 2048x39 at one access a
 cycle for every instance. These figures are estimates from an abstract model,
 and IR results that rest on them are estimates too.
+
+Currents
+^^^^^^^^
+
+At 0.7 V the workload's power (runs s2 and t5s) gives these currents on each
+rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power
+     - current
+   * - one cluster, its four SRAMs included
+     - 49.7 mW
+     - 71 mA
+   * - spine and west column, three SRAMs included
+     - 32.8 mW
+     - 47 mA
+   * - tile
+     - 231.6 mW
+     - 331 mA
+
+Sheet and via resistances are the kit's extraction settings, taken at each
+layer's minimum width: M1 1.27, M2 0.83, M5 0.46, M6 0.38 and M7 0.40 ohm a
+square, with M8 and M9 at M7's value, and 17.2 ohm a cut for V1 to V3,
+11.8 for V4 and V5, 8.2 for V6 and V7 and 6.3 for V8.
+
+Cluster grid
+^^^^^^^^^^^^
+
+The cluster's grid is M1 and M2 rails on every row, M5 pairs (0.12 um) every
+2.7 um and M6 pairs (0.288 um) every 5.4 um. The M6 straps are its power pins.
+The tile's M7 straps land on them at a pitch of 25 um or less over every
+cluster, and the cluster's sign-off is fed at points every 25 um along each
+M6 strap rather than along its whole pins, so the drop along M6 between
+landings is counted at the cluster level.
+
+With M5 pairs every 5.4 um the drop was 0.82% on VDD and 0.94% on VSS (run
+s2), far above the rest of the cluster at the 19 pins of two BUFx12 clock
+buffers. There the current runs along the 18 nm rails to the nearest M2 to M5
+via stack, of about 46 ohm a cut through three cut levels. Closer landings do
+not help: at 8 um instead of 25 um the drop fell only from 0.79% to 0.70%.
+Halving the M5 pitch halves both the rail length and the stack resistance seen
+by each cell, at a cost of about 15% of the M5 tracks instead of 7.5%. The
+routed c8 layout with its grid rebuilt that way read 0.45% on VDD and 0.47% on
+VSS with landings every 25 um (estimate from the grid trial below, at the s2
+workload's power).
+
+Tile grid
+^^^^^^^^^
+
+Sign-off's analysis draws each cluster's power at the middle of each of its
+M6 pin shapes, so each cluster's 71 mA a rail enters along its centre column.
+The tile grid is built for that path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - share of the layer a rail
+   * - M9, vertical
+     - VDD and VSS pairs of 1.9 um every 6 um
+     - 32%
+   * - M8, horizontal
+     - VDD and VSS pairs of 1.9 um every 6 um
+     - 32%
+   * - M7, vertical
+     - two pairs of 0.7 um straps, 0.88 um apart, in each 23.6 um band period,
+       one pair on the west clusters' centre column and one on the east
+       clusters'
+     - 6%
+   * - M5 and M6 in the spine
+     - M5 pairs of 0.12 um and M6 pairs of 0.288 um every 5.4 um
+     - 2.2% and 5.3%
+
+The deck limits M8 and M9 to 2 um wide at 1 um spacing, so 1.9 um pairs every
+6 um are the densest grid on those layers, and neither layer carries signals.
+The bumps alternate VDD and VSS along both rows and columns, 28 of each, and
+their columns are placed so that both clusters' centre columns are 8.5 um from
+a column. A 16 um pad covers two or three M9 straps of its own net, and each
+of those straps is fed at five points under the pad. The straps are 1.9 um
+rather than 2 um to keep a margin to the deck's width rule, which is checked
+by sizing at exactly 2 um. Via arrays are 6 x 6 cuts on V8, 24 x 9 on V7 and
+3 x 2 on V6, at the deck's spacing.
+
+The drop from a bump to a cluster's centre column adds up roughly as follows
+(hand estimates for VDD, 11.8 mA a bump on average): V8 under a pad, 0.3 mV;
+spreading in M9 and M8, about 1.27 ohm a square a rail, 3.5 mV; the line of
+71 mA along the centre column drawn in from the M8 straps on both sides,
+about 2 mV; V7, under 0.1 mV; M7 between the M8 crossings (6 um) and the M6
+pins (5.4 um), 2.4 mV; V6, 2.5 mA through each of 28 pins, shared by two VDD
+straps, 1.7 mV; and the 0.44 um of M6 from the strap to the pin's middle,
+1.5 mV. The sum, about 11 mV or 1.6%, is within the 1.8% share. The review of
+this derivation (design review, row R15) solved the same grid with the bumps
+near a centre column carrying 24 to 30 mA each and read 2.1% at the cluster
+pins, so the margin rests on the sign-off engine's figure below, and the
+tile's sign-off run decides.
+
+The grid was judged on the t5b layout with its grid rebuilt by each candidate
+and the t5s workload's power (``flow/lib/ir_trial.tcl``, OpenROAD's static
+analysis fed only at the bump points). The same script on the unchanged t5b
+grid reads 8.71% on VDD, the figure of sign-off run t5s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile grid
+     - VDD
+     - VSS
+   * - t5s: one M7 pair a band period, M8 1.6 um pairs every 25 um, M9 1.6 um
+       under each bump column, bumps in columns of one net
+     - 8.71%
+     - 7.01%
+   * - M8 and M9 1.8 um pairs every 6 um, two M7 pairs a band period
+     - 3.50%
+     - 2.07%
+   * - M7 pairs on the clusters' centre columns, bands shifted, bumps
+       alternating in rows and columns
+     - 1.73%
+     - 1.66%
+   * - M7 straps 0.7 um, M8 and M9 straps 1.9 um
+     - 1.58%
+     - 1.56%
+
+The grid costs the tile about 22% of the M7 tracks in each free stretch, and
+M8 and M9 entirely, which the floorplan gives to power alone.
 
 Sizes and margins
 -----------------

@@ -490,6 +490,13 @@ proc check_tile_pins {} {
   set top_level [layer_number [setting MAX_ROUTING_LAYER]]
   set west_ports {in_axis_* out_axis_* nbr_* clk rst_n}
   set counts [dict create west 0 south 0]
+
+  # south pins only at the foot of the channel between the south clusters or of the west column, so that no tile
+  # net has to cross a cluster, where no repeater can stand
+  lassign [tile_instances plover_cluster] north_west north_east south_west south_east
+  set column_x1 [[$south_west getBBox] xMin]
+  set channel_x0 [[$south_west getBBox] xMax]
+  set channel_x1 [[$south_east getBBox] xMin]
   foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
@@ -514,6 +521,9 @@ proc check_tile_pins {} {
         }
         if {$side eq "south" && [$box yMin] != [$die yMin]} {
           fail pins "$name [box_text $box] is not on the south edge"
+        }
+        if {$side eq "south" && [$box xMax] > $column_x1 && ([$box xMin] < $channel_x0 || [$box xMax] > $channel_x1)} {
+          fail pins "$name [box_text $box] is under a cluster, not in the channel or the west column"
         }
         if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
           fail pins "$name is on [[$box getTechLayer] getName], above [setting MAX_ROUTING_LAYER]"
@@ -716,7 +726,7 @@ proc check_tile_bumps {} {
     }
     dict set m9_straps $supply $boxes
   }
-  set columns [dict create]
+  set pads {}
   foreach point $points {
     lassign $point net layer x y
     if {$layer ne "M9"} {
@@ -733,52 +743,89 @@ proc check_tile_bumps {} {
     if {!$on_strap} {
       fail bumps "$net point ($x, $y) is on no $net M9 strap"
     }
-    dict lappend columns $x [list $net $y]
+
+    # points within half a pitch of each other belong to one pad
+    set found -1
+    for {set index 0} {$index < [llength $pads]} {incr index} {
+      lassign [lindex $pads $index] pad_net pad_points
+      lassign [lindex $pad_points 0] px py
+      if {abs($px - $x) < $pitch / 2.0 && abs($py - $y) < $pitch / 2.0} {
+        set found $index
+        break
+      }
+    }
+    if {$found < 0} {
+      lappend pads [list $net [list [list $x $y]]]
+    } else {
+      lassign [lindex $pads $found] pad_net pad_points
+      if {$pad_net ne $net} {
+        fail bumps "pad near ($x, $y) um mixes $pad_net and $net"
+      }
+      lset pads $found [list $pad_net [concat $pad_points [list [list $x $y]]]]
+    }
   }
 
-  # columns at the bump pitch, alternating vdd and vss, bumps at the pitch along each column
-  set xs [lsort -real [dict keys $columns]]
-  set previous_net ""
-  set bumps 0
-  foreach x $xs {
-    set nets [lsort -unique [lmap entry [dict get $columns $x] {lindex $entry 0}]]
-    if {[llength $nets] != 1} {
-      fail bumps "column at $x um mixes $nets"
+  # pads on a grid at the bump pitch, each at most the pad size across, neighbours of the other net in rows and columns
+  set size [setting TILE_BUMP_PAD]
+  set grid [dict create]
+  set xs {}
+  set ys {}
+  foreach pad $pads {
+    lassign $pad net pad_points
+    set px [lmap p $pad_points {lindex $p 0}]
+    set py [lmap p $pad_points {lindex $p 1}]
+    set x0 [tcl::mathfunc::min {*}$px]
+    set x1 [tcl::mathfunc::max {*}$px]
+    set y0 [tcl::mathfunc::min {*}$py]
+    set y1 [tcl::mathfunc::max {*}$py]
+    if {$x1 - $x0 > $size || $y1 - $y0 > $size} {
+      fail bumps [format "feed points of the %s pad near (%.3f, %.3f) um spread over more than %.1f um" $net $x0 $y0 $size]
     }
-    if {$nets eq $previous_net} {
-      fail bumps "columns do not alternate at $x um"
+    set cx [expr {($x0 + $x1) / 2.0}]
+    set cy [expr {($y0 + $y1) / 2.0}]
+    lappend xs $cx
+    lappend ys $cy
+    dict set grid [list $cx $cy] $net
+  }
+  set x_first [tcl::mathfunc::min {*}$xs]
+  set y_first [tcl::mathfunc::min {*}$ys]
+  set columns [dict create]
+  set rows [dict create]
+  dict for {centre net} $grid {
+    lassign $centre cx cy
+    set column [expr {($cx - $x_first) / $pitch}]
+    set row [expr {($cy - $y_first) / $pitch}]
+    # the points mark the straps under a pad, whose middle can lie up to a strap pitch off the pad's own
+    if {abs($column - round($column)) * $pitch > $size / 4.0 || abs($row - round($row)) * $pitch > $size / 4.0} {
+      fail bumps [format "the %s pad at (%.3f, %.3f) um is off the %.1f um grid" $net $cx $cy $pitch]
+      continue
     }
-    set previous_net $nets
-    set ys [lsort -real [lmap entry [dict get $columns $x] {lindex $entry 1}]]
-    set centres {}
-    set group {}
-    foreach y $ys {
-      if {[llength $group] && $y - [lindex $group end] > $pitch / 2.0} {
-        lappend centres [expr {([lindex $group 0] + [lindex $group end]) / 2.0}]
-        set group {}
+    set key [list [expr {int(round($column))}] [expr {int(round($row))}]]
+    if {[dict exists $columns $key]} {
+      fail bumps [format "two pads at (%.3f, %.3f) um" $cx $cy]
+    }
+    dict set columns $key $net
+    dict set rows [lindex $key 1] 1
+  }
+  set column_count [expr {1 + max(0, [tcl::mathfunc::max {*}[lmap k [dict keys $columns] {lindex $k 0}]])}]
+  set row_count [dict size $rows]
+  dict for {key net} $columns {
+    lassign $key column row
+    foreach {dx dy} {1 0 0 1} {
+      set other [list [expr {$column + $dx}] [expr {$row + $dy}]]
+      if {[dict exists $columns $other] && [dict get $columns $other] eq $net} {
+        fail bumps "pads $key and $other are both $net, not alternating"
       }
-      lappend group $y
-    }
-    lappend centres [expr {([lindex $group 0] + [lindex $group end]) / 2.0}]
-    incr bumps [llength $centres]
-    for {set index 1} {$index < [llength $centres]} {incr index} {
-      if {abs([lindex $centres $index] - [lindex $centres [expr {$index - 1}]] - $pitch) > 0.01} {
-        fail bumps "bumps at $x um are not at a $pitch um pitch"
-      }
-    }
-    if {[lindex $centres 0] - [microns [$core yMin]] > $pitch || [microns [$core yMax]] - [lindex $centres end] > $pitch} {
-      fail bumps "the bumps at $x um do not reach both ends of the core"
     }
   }
-  for {set index 1} {$index < [llength $xs]} {incr index} {
-    if {abs([lindex $xs $index] - [lindex $xs [expr {$index - 1}]] - $pitch) > 0.01} {
-      fail bumps "bump columns at [lindex $xs [expr {$index - 1}]] and [lindex $xs $index] um are not $pitch um apart"
-    }
+  if {[dict size $columns] != $column_count * $row_count} {
+    fail bumps "[dict size $columns] pads do not fill $column_count columns of $row_count rows"
   }
-  if {[lindex $xs 0] - [microns [$core xMin]] > $pitch || [microns [$core xMax]] - [lindex $xs end] > $pitch} {
-    fail bumps "the bump columns do not reach both sides of the core"
+  if {$x_first - [microns [$core xMin]] > $pitch || [microns [$core xMax]] - [tcl::mathfunc::max {*}$xs] > $pitch
+      || $y_first - [microns [$core yMin]] > $pitch || [microns [$core yMax]] - [tcl::mathfunc::max {*}$ys] > $pitch} {
+    fail bumps "the bumps do not reach every side of the core within a pitch"
   }
-  puts "bumps: $bumps bumps in [llength $xs] columns at $pitch um, [llength $points] feed points on M9"
+  puts "bumps: [dict size $columns] bumps, $column_count columns of $row_count rows at $pitch um, alternating VDD and VSS, [llength $points] feed points on M9"
 }
 
 # the same scan rule as the cluster's

@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 4.0     # at one access a cycle, an abstract-model estimate
+
+[[goal]]
+figure = "die_area_um2"            # 54% at the freeze netlist: 12,467.7 um2 of cells and SRAMs over a 23,088 um2 core, 1.08 um margin, die 157.086 x 151.2 um
+min = 23500
+max = 24000

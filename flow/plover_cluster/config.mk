@@ -79,6 +79,8 @@ export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
 export CLOCK_GATE_SLEW = 35
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
+# repair_design works on estimates, and the routed slew of long scan and port nets came out up to 18% higher
+export SLEW_MARGIN = 20
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/global_route.tcl

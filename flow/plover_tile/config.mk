@@ -68,6 +68,9 @@ export TILE_M7_BANDS = 15
 export TILE_BUMP_PITCH = 50.0
 export TILE_BUMP_PAD = 16.0
 export TILE_BUMP_FILE = $(TILE_BUILD)/bumps.toml
+export TILE_WIDE_STRAP = 1.9
+export TILE_WIDE_PITCH = 6.0
+export POST_PDN_TCL = $(TILE_FLOW)/bumps.tcl
 
 # placement; the pins are placed again after the first global placement, on the floorplan's layers and regions
 export IO_PLACER_H = M6

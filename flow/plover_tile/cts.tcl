@@ -61,9 +61,10 @@ foreach name [lsort -dictionary $cluster_names] {
 }
 close $record
 
-# The chains through the clusters leave the tile's pins on the south edge under the clusters' scan pins and run over a
-# south cluster on M7, so a strong buffer for each pin stands at the spine's south edge above it: it keeps the long
-# wire off the board's driver and off the pin's load, and no cell fits under a cluster.
+# The chains through the clusters leave the tile's pins at the foot of the channel between the south clusters (east
+# clusters) and of the west column (west clusters), so no chain wire crosses a cluster. Each pin gets a buffer beside
+# it and a repeater where the channel or column opens into the spine; the straight wire between the two stays as
+# drawn, and the spine's part is left to repair.
 set spine_south 0
 foreach inst [$block getInsts] {
   set core_box [$block getCoreArea]
@@ -74,8 +75,18 @@ foreach inst [$block getInsts] {
 if {$spine_south == 0} {
   utl::error FLW 980 "no cluster on the core's south edge"
 }
-# placement's repair buffered these nets towards the ports, and the buffers that it could not place over a
-# cluster were legalized into the channel, up to 130 um off the path; they are removed first
+set list_sram_south ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
+    set list_sram_south [[$inst getBBox] yMin]
+  }
+}
+if {$list_sram_south eq ""} {
+  utl::error FLW 986 "no neighbor-list sram"
+}
+set dbu [$block getDbUnitsPerMicron]
+
+# placement's repair may have buffered these nets anywhere along its estimate; those buffers are removed first
 proc unbuffer_port {block bterm} {
   set net [$bterm getNet]
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -106,36 +117,57 @@ proc unbuffer_port {block bterm} {
   utl::error FLW 984 "more than 32 buffers on [$bterm getName]"
 }
 
-set port_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
-set removed 0
-for {set chain 0} {$chain < 32} {incr chain} {
-  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
-    set bterm [$block findBTerm $name]
-    incr removed [unbuffer_port $block $bterm]
-    set net [$bterm getNet]
-    set buffer [odb::dbInst_create $block $port_master "chain_port_[string map {[ _ ] {}} $name]"]
-    set inner [odb::dbNet_create $block "chain_pin_[string map {[ _ ] {}} $name]"]
-    if {[$bterm getIoType] eq "INPUT"} {
-      foreach iterm [$net getITerms] {
+# a buffer between the cells on a net and the net's outer end: the port for an input, the cells' side for an output
+proc buffer_net {block net master name is_input x y} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set inner [odb::dbNet_create $block "${name}_net"]
+  if {$is_input} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
         $iterm disconnect
         $iterm connect $inner
       }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
-    } else {
-      $bterm disconnect
-      $bterm connect $inner
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
     }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $inner]
+}
+
+set port_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set removed 0
+for {set chain 0} {$chain < 32} {incr chain} {
+  # clusters 0 and 2 are west, 1 and 3 east
+  set west [expr {($chain / 8) % 2 == 0}]
+  set repeater_y [expr {$west ? $list_sram_south - round(3.0 * $dbu) : $spine_south - round(2.0 * $dbu)}]
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set bterm [$block findBTerm $name]
+    incr removed [unbuffer_port $block $bterm]
+    set is_input [expr {[$bterm getIoType] eq "INPUT"}]
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    $buffer setLocation [$box xMin] $spine_south
-    $buffer setPlacementStatus PLACED
-    # the wire between the buffer and the pin runs over the cluster on M7, where no repeater can stand
-    [$bterm getNet] setDoNotTouch 1
+    set stem [string map {[ _ ] {}} $name]
+
+    # pin buffer, then the repeater at the spine end of the straight run
+    if {$is_input} {
+      lassign [buffer_net $block [$bterm getNet] $port_master "chain_port_$stem" 1 [$box xMin] [$box yMax]] - run
+      buffer_net $block $run $port_master "chain_repeater_$stem" 1 [$box xMin] $repeater_y
+    } else {
+      lassign [buffer_net $block [$bterm getNet] $port_master "chain_port_$stem" 0 [$box xMin] [$box yMax]] - run
+      buffer_net $block $run $port_master "chain_repeater_$stem" 0 [$box xMin] $repeater_y
+    }
+    $run setDoNotTouch 1
   }
 }
-utl::info FLW 983 "chain ports: $removed placement buffers removed, a buffer at the spine's south edge for each of 64 pins"
+utl::info FLW 983 "chain pins: $removed placement buffers removed, a pin buffer and a repeater for each of 64 pins"
 source $::env(TILE_FLOW)/port_net_names.tcl
 
 # clock nets route on M4 to M7, so their estimate takes M5 in place of the platform's 51 ohm/um
@@ -166,6 +198,8 @@ foreach inst [$block getInsts] {
 }
 
 # trees on the spine branch and the ring mux only; the gated nets below the stall clock gates stay as the gates drive them
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+# leaves span at most 35 um, since a leaf of the default 50 um reached 64.7 ps of slew at typical against the 60 ps
+# limit at the weight bist's flops (run t5s)
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter 35 -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -clk_nets [dict keys $root_nets]]
 utl::info FLW 979 "clock trees on [join [dict keys $root_nets] {, }], [dict size $::held_clock_pins] clock pins held back"

@@ -100,14 +100,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# reserved m7 bands for the chip's north-south buses
-# each period of the core width keeps its first two thirds for the tile's straps and wires and gives the last third to the chip
+# reserved m7 bands for the chip's north-south buses, a third of each band period
+# The sign-off analysis draws each cluster's power at the middle of its M6 supply pins, so the tile's M7 straps must
+# stand on the clusters' centre columns. The bands are shifted so that the west and east centre columns both lie in
+# the middle of a free stretch, where the grid puts its straps.
 set m7 [$tech findLayer M7]
 set band_period [expr {($core_x1 - $core_x0) / $::env(TILE_M7_BANDS)}]
-for {set band 0} {$band < $::env(TILE_M7_BANDS)} {incr band} {
-  set x0 [expr {round(($core_x0 + ($band + 2.0 / 3.0) * $band_period) * $dbu)}]
-  set x1 [expr {round(($core_x0 + ($band + 1.0) * $band_period) * $dbu)}]
-  odb::dbObstruction_create $block $m7 $x0 [$core yMin] $x1 [$core yMax]
+set west_centre [expr {([$north_west xMin] + [$north_west xMax]) / 2.0 / $dbu}]
+set east_centre [expr {([$south_east xMin] + [$south_east xMax]) / 2.0 / $dbu}]
+set centre_step [expr {fmod($east_centre - $west_centre, $band_period)}]
+set band_phase [expr {fmod($west_centre + $centre_step / 2.0 - $band_period / 3.0 - $core_x0, $band_period)}]
+for {set band -1} {$band < $::env(TILE_M7_BANDS)} {incr band} {
+  set x0 [expr {max([$core xMin], round(($core_x0 + $band_phase + ($band + 2.0 / 3.0) * $band_period) * $dbu))}]
+  set x1 [expr {min([$core xMax], round(($core_x0 + $band_phase + ($band + 1.0) * $band_period) * $dbu))}]
+  if {$x1 > $x0} {
+    odb::dbObstruction_create $block $m7 $x0 [$core yMin] $x1 [$core yMax]
+  }
 }
 
 # pin regions; the placement's pin step places the pins again and reads the same file first
@@ -117,5 +125,5 @@ source $::env(TILE_FLOW)/pin_constraints.tcl
 place_pins -hor_layers M6 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks \
   -exclude top:* -exclude right:*
 
-utl::info FLW 905 [format "spine %.2f to %.2f um, channel %.2f to %.2f um, m7 band period %.3f um" \
-  $spine_y0 $spine_y1 $channel_x0 $channel_x1 $band_period]
+utl::info FLW 905 [format "spine %.2f to %.2f um, channel %.2f to %.2f um, m7 band period %.3f um from %.3f um" \
+  $spine_y0 $spine_y1 $channel_x0 $channel_x1 $band_period [expr {$core_x0 + $band_phase}]]

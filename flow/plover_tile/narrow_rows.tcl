@@ -35,10 +35,12 @@ foreach row $narrow {
   odb::dbRow_destroy $row
 }
 
-# once the grid is built, the rails that followed those rows go too
+# on a database with its grid built, the rails that followed those rows go too; before the grid there are none
 set rails 0
 foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} continue
+  foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire xMax] - [$wire xMin] >= $min_width || [$wire yMax] - [$wire yMin] >= $min_width} continue
       if {[$wire isVia]} {

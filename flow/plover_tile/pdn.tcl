@@ -21,27 +21,42 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# m7 straps in the first two thirds of each band period, one pair a period, so they land on every cluster's m6 pins at that pitch
-# and stay clear of the chip's reserved bands in the last third
-set m7_width 0.544
+# m7 straps in the middle of each free stretch between the reserved bands: a vdd and vss pair on the west clusters'
+# centre column and one on the east clusters', where the sign-off analysis draws each cluster's power from its M6
+# pins, and the same pairs repeat every band period over the spine
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "plover_cluster"} {
+    set box [$inst getBBox]
+    lappend clusters [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+set clusters [lsort -real -unique $clusters]
+if {[llength $clusters] != 2} {
+  utl::error FLW 922 "expected two cluster centre columns, found [llength $clusters]"
+}
+lassign $clusters west_centre east_centre
 set band_period [expr {$core_width / $::env(TILE_M7_BANDS)}]
-set m7_offset [expr {$band_period / 6.0}]
-set m7_spacing [expr {$band_period / 3.0 - $m7_width}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $band_period -offset $m7_offset \
+set centre_step [expr {fmod($east_centre - $west_centre, $band_period)}]
+set m7_width 0.7
+set m7_pair 0.88
+foreach centre [list [expr {$west_centre - $core_x0}] [expr {$west_centre + $centre_step - $core_x0}]] {
+  set m7_offset [expr {fmod($centre - $m7_pair / 2.0, $band_period)}]
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pair - $m7_width}] -pitch $band_period \
+    -offset $m7_offset -starts_with POWER
+}
+
+# m8 and m9 carry nothing else, so both are covered with pairs of straps just under the deck's 2 um width limit,
+# 6 um a pair, which leaves each rail a third of the layer
+set wide_width $::env(TILE_WIDE_STRAP)
+set wide_pitch $::env(TILE_WIDE_PITCH)
+set wide_spacing [expr {$wide_pitch / 2.0 - $wide_width}]
+add_pdn_stripe -grid core -layer M8 -width $wide_width -spacing $wide_spacing -pitch $wide_pitch -offset 1.0 \
   -starts_with POWER -snap_to_grid
 
-# m8 pairs every 25 um carry the bump current across to the m7 straps
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0 -starts_with POWER -snap_to_grid
-
-# bumps at a 50 um pitch over the whole core, one m9 strap under each bump column, columns alternating vdd and vss
-set bump_pitch $::env(TILE_BUMP_PITCH)
-set bump_columns [expr {int(round($core_width / $bump_pitch))}]
-set bump_rows [expr {int(round($core_height / $bump_pitch))}]
-set bump_x0 [expr {$core_x0 + ($core_width - ($bump_columns - 1) * $bump_pitch) / 2.0}]
-set bump_y0 [expr {$core_y0 + ($core_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]
-set m9_width 1.6
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
-  -pitch [expr {2.0 * $bump_pitch}] -offset [expr {$bump_x0 - $core_x0}] -starts_with POWER
+# m9 the same, so every 16 um bump pad covers at least two straps of its own net
+add_pdn_stripe -grid core -layer M9 -width $wide_width -spacing $wide_spacing -pitch $wide_pitch -offset 1.0 \
+  -starts_with POWER -snap_to_grid
 
 # v6 and v8 arrays need a wider cut pitch than pdngen's default to meet the deck's spacing
 add_pdn_connect -grid core -layers {M1 M2}
@@ -49,7 +64,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 6 -max_columns 6
 
 # clusters take the m7 straps on their m6 pins
 define_pdn_grid -macro -cells plover_cluster -name cluster -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
@@ -59,30 +74,3 @@ add_pdn_connect -grid cluster -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -macro -cells {fakeram_256x128 fakeram7_2048x39} -name sram -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
-
-
-# bump feed points for the sign-off configuration, five points along the strap under each 16 um pad
-set pad_half [expr {$::env(TILE_BUMP_PAD) / 2.0}]
-set sources(VDD) {}
-set sources(VSS) {}
-for {set column 0} {$column < $bump_columns} {incr column} {
-  set net [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
-  set x [expr {$bump_x0 + $column * $bump_pitch}]
-  for {set row 0} {$row < $bump_rows} {incr row} {
-    set y [expr {$bump_y0 + $row * $bump_pitch}]
-    foreach step {-1.0 -0.5 0.0 0.5 1.0} {
-      lappend sources($net) [format {["M9", %.3f, %.3f]} $x [expr {$y + $step * $pad_half}]]
-    }
-  }
-}
-
-file mkdir [file dirname $::env(TILE_BUMP_FILE)]
-# entries of the sign-off configuration's power table
-set bump_file [open $::env(TILE_BUMP_FILE) w]
-foreach net {VDD VSS} {
-  puts $bump_file "sources.$net = \["
-  puts $bump_file "  [join $sources($net) ",\n  "],"
-  puts $bump_file "\]"
-}
-close $bump_file
-utl::info FLW 920 "$bump_columns x $bump_rows bumps at $bump_pitch um, feed points in $::env(TILE_BUMP_FILE)"

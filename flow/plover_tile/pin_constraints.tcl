@@ -27,62 +27,26 @@ set channel_x1 [expr {[$south_east xMin] / double($dbu)}]
 set west_pins [get_ports {in_axis_* out_axis_* nbr_* clk rst_n}]
 set_io_pin_constraint -pin_names $west_pins -region [format "left:%.3f-%.3f" [expr {$spine_y0 + 2.0}] [expr {$spine_y1 - 2.0}]]
 
-# ring, clocks and test controls on the south edge in the channel between the south clusters
+# The south edge's pins stand only at the feet of the channel between the south clusters and of the west column, where
+# their wires reach the spine beside the clusters and repeaters can stand, so no tile net crosses a cluster. With ports
+# under the clusters (run t5s) the scan inputs ran about 150 um over a cluster on M7 with no repeater, up to 748 ps of slew.
+set west_cluster_x0 [expr {[$north_west xMin] / double($dbu)}]
+
+# ring, clocks, test controls and the chains of the east clusters (1 and 3) in the channel
 set channel_pins [get_ports {ring_* scan_clk scan_en test_mode}]
-set_io_pin_constraint -pin_names $channel_pins -region [format "bottom:%.3f-%.3f" [expr {$channel_x0 + 1.0}] [expr {$channel_x1 - 1.0}]]
+foreach cluster {1 3} {
+  for {set chain [expr {8 * $cluster}]} {$chain < 8 * $cluster + 8} {incr chain} {
+    lappend channel_pins [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
+  }
+}
+set_io_pin_constraint -pin_names $channel_pins -region [format "bottom:%.3f-%.3f" [expr {$channel_x0 + 0.5}] [expr {$channel_x1 - 0.5}]]
 
-# The ports of the chains through the clusters stand on the south edge right under the clusters' scan pins, which sit
-# at the outer end of each cluster's pin row, and in the nearest stretch of M7 that the reserved bands leave free: the
-# wire runs straight up over the south cluster on M7 to the spine, as the floorplan allows for test signals. From the
-# channel between the south clusters the same chains ran about 310 um along the spine's crowded edge on M2 to M4, and
-# missed the functional port budgets by up to 555 ps at global route (run t4).
-proc scan_pin_span {inst} {
-  set x0 ""
-  set x1 ""
-  foreach iterm [$inst getITerms] {
-    if {![regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]]} continue
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {$x0 eq "" || $x < $x0} { set x0 $x }
-    if {$x1 eq "" || $x > $x1} { set x1 $x }
-  }
-  return [list $x0 $x1]
+# the chains of the west clusters (0 and 2) and the top's own chains at the foot of the west column
+set column_pins {}
+for {set chain 0} {$chain < 40} {incr chain} {
+  if {$chain < 32 && ($chain / 8) % 2 == 1} continue
+  lappend column_pins [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
 }
-set band_period_dbu [expr {($core_x1 - $core_x0) / $::env(TILE_M7_BANDS) * $dbu}]
-foreach side {west east} members {{0 2} {1 3}} {
-  set pins_x0 ""
-  set pins_x1 ""
-  foreach member $members {
-    lassign [scan_pin_span [$block findInst [lindex $clusters $member]]] x0 x1
-    if {$pins_x0 eq "" || $x0 < $pins_x0} { set pins_x0 $x0 }
-    if {$pins_x1 eq "" || $x1 > $pins_x1} { set pins_x1 $x1 }
-  }
-  set centre [expr {($pins_x0 + $pins_x1) / 2.0}]
-  # the free part of the band period nearest the pins, 1.5 um in from the reserved bands on either side
-  set best ""
-  for {set band 0} {$band < $::env(TILE_M7_BANDS)} {incr band} {
-    set free0 [expr {[$core xMin] + $band * $band_period_dbu + 1.5 * $dbu}]
-    set free1 [expr {[$core xMin] + ($band + 2.0 / 3.0) * $band_period_dbu - 1.5 * $dbu}]
-    set distance [expr {$centre < $free0 ? $free0 - $centre : ($centre > $free1 ? $centre - $free1 : 0)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $free0 $free1]
-    }
-  }
-  lassign $best distance free0 free1
-  set side_pins {}
-  foreach member $members {
-    for {set chain [expr {8 * $member}]} {$chain < 8 * $member + 8} {incr chain} {
-      lappend side_pins [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
-    }
-  }
-  set_io_pin_constraint -pin_names $side_pins -region [format "bottom:%.3f-%.3f" [expr {$free0 / $dbu}] [expr {$free1 / $dbu}]]
-  utl::info FLW 906 [format "%s chain ports from %.3f to %.3f um, clusters' scan pins at %.3f to %.3f um" \
-    $side [expr {$free0 / $dbu}] [expr {$free1 / $dbu}] [expr {$pins_x0 / double($dbu)}] [expr {$pins_x1 / double($dbu)}]]
-}
-
-# the top's own chains on the south edge of the west column
-set chain_pins {}
-for {set chain 32} {$chain < 40} {incr chain} {
-  lappend chain_pins [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
-}
-set_io_pin_constraint -pin_names $chain_pins -region [format "bottom:%.3f-%.3f" [expr {$core_x0 + 1.0}] [expr {[$north_west xMin] / double($dbu) - 2.0}]]
+set_io_pin_constraint -pin_names $column_pins -region [format "bottom:%.3f-%.3f" [expr {$core_x0 + 1.0}] [expr {$west_cluster_x0 - 2.0}]]
+utl::info FLW 908 [format "spine %.2f to %.2f um, channel %.2f to %.2f um, west column to %.2f um" \
+  $spine_y0 $spine_y1 $channel_x0 $channel_x1 $west_cluster_x0]

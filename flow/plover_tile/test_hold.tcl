@@ -14,6 +14,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The test modes get no hold repair after this stage, and their hold at the fast corner fell by up to 18 ps from
+# here to the routed layout (run t5s), while a 10 ns period leaves every such path microseconds of setup.
+set ::env(HOLD_SLACK_MARGIN) 25
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

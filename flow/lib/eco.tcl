@@ -1,6 +1,6 @@
-# Slew and hold ECO on the routed cluster, as a stage of its own: the routed database and its extracted parasitics in,
-# a new routed database of the flow variant ECO_VARIANT out, whose final report, GDS and views then follow as for
-# the base. Only new and resized cells move, and only the nets on their pins are routed again.
+# Slew and hold ECO on a routed block, as a stage of its own: the routed database and its extracted parasitics in,
+# a new routed database of the flow variant eco out, whose final report, GDS and views then follow as for the base.
+# Only new and resized cells move, and only the nets on their pins and beside them are routed again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -11,7 +11,7 @@ set margin $::env(ECO_HOLD_MARGIN)
 read_db $source_db
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(CLUSTER_SDC)
+read_sdc $::env(ECO_SDC)
 source $::env(PLOVER_ROOT)/flow/lib/free_test_ports.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source $::env(CLUSTER_FLOW)/global_route.tcl
+source $::env(ECO_ROUTE_SETTINGS)
 global_route -start_incremental
 
 # slew first, since sign-off read four pins over the Liberty limit on the routed base; then hold with a margin for
@@ -48,7 +48,19 @@ repair_design -verbose
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 hold_summary "after the repair, estimates on the changed nets"
 
-# cells that kept their master hold still while the new and resized ones are legalized
+# cells that kept their master hold still while the new and resized ones are legalized, a site clear on either
+# side of each: a new cell that abuts a scan flop covers the access points of its SE and SI pins, and the
+# router then stops on that flop (DRT-1231, run c9)
+set new_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend new_cells $name
+  }
+}
+if {[llength $new_cells]} {
+  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
@@ -66,7 +78,7 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # the nets on new, resized or moved cells lose their wires and are routed again, and so do those of the cells
-# beside them, whose pins the router otherwise finds without an access point (DRT-1231)
+# beside them
 set rows [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -110,25 +122,8 @@ foreach net [dict values $changed_nets] {
 utl::info FLW 942 "[llength $changed_cells] new, resized or moved cells, [dict size $changed_nets] nets on them and beside them to route again"
 
 global_route -end_incremental
-# a pin left without an access point loses its net's wires and the route runs again
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-                 -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5} message]} break
-  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> pin_inst pin_name]} {
-    error $message
-  }
-  set inst [$block findInst [string map {\\ {}} $pin_inst]]
-  if {$inst eq "NULL"} {
-    error $message
-  }
-  set net [[$inst findITerm $pin_name] getNet]
-  utl::warn FLW 944 "no access point on $pin_inst/$pin_name; routing [$net getName] again"
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 if {![design_is_routed]} {
   utl::error FLW 943 "unrouted nets after the ECO's detailed route"
 }
