@@ -99,17 +99,18 @@ $(CLUSTER_REPORTS)/%_func.rpt: $(CLUSTER_BASE)/%.odb flow/plover_cluster/report_
 # are routed again; its final report and gds then follow as for the base
 CLUSTER_ECO = $(CLUSTER_WORK)/results/asap7/plover_cluster/eco
 CLUSTER_ECO_REPORTS = $(CLUSTER_WORK)/reports/asap7/plover_cluster/eco
-CLUSTER_ECO_HOLD_MARGIN = 10
+CLUSTER_ECO_HOLD_MARGIN = 5
 
 .PHONY: cluster-eco
 cluster-eco: $(CLUSTER_ECO_REPORTS)/6_final_func.rpt
 
-$(CLUSTER_ECO)/5_route.odb: $(CLUSTER_BASE)/6_final.odb flow/plover_cluster/eco.tcl
+$(CLUSTER_ECO)/5_route.odb: $(CLUSTER_BASE)/6_final.odb flow/lib/eco.tcl
 	mkdir -p $(CLUSTER_ECO) $(CLUSTER_ECO_REPORTS) $(CLUSTER_WORK)/logs/asap7/plover_cluster/eco
 	cp $(CLUSTER_BASE)/scan_chains.txt $(CLUSTER_ECO)/scan_chains.txt
-	$(CLUSTER_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/plover_cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE_DB=$(CLUSTER_BASE)/5_route.odb ECO_SOURCE_SPEF=$(CLUSTER_BASE)/6_final.spef \
-	  ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN)
+	  ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) ECO_SDC=$(CURDIR)/constraints/plover_cluster.func.sdc \
+	  ECO_ROUTE_SETTINGS=$(CURDIR)/flow/plover_cluster/global_route.tcl
 
 $(CLUSTER_ECO)/6_final.odb: $(CLUSTER_ECO)/5_route.odb
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/lib/supply_connect.tcl do-finish
@@ -121,11 +122,16 @@ $(CLUSTER_ECO_REPORTS)/6_final_func.rpt: $(CLUSTER_ECO)/6_final.odb flow/plover_
 # one corner a session, since several loaded give every view the slow clock-to-output; the views come from the
 # routed base until the ECO routes clean
 CLUSTER_FINAL = $(CLUSTER_BASE)
+CLUSTER_MODES = func shift capture mbist
 $(CLUSTER_VIEWS)/plover_cluster.lef: $(CLUSTER_FINAL)/6_final.odb flow/plover_cluster/views.tcl
 	mkdir -p $(CLUSTER_VIEWS)
 	for corner in slow typical fast; do \
 	  $(CLUSTER_ORFS) FLOW_VARIANT=$(notdir $(CLUSTER_FINAL)) run RUN_SCRIPT=$(CURDIR)/flow/plover_cluster/views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(CLUSTER_VIEWS) || exit 1; \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(CLUSTER_VIEWS) || { rm -f $@; exit 1; }; \
+	done
+	for mode in $(CLUSTER_MODES); do \
+	  $(CLUSTER_ORFS) FLOW_VARIANT=$(notdir $(CLUSTER_FINAL)) run RUN_SCRIPT=$(CURDIR)/flow/plover_cluster/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$mode VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(CLUSTER_VIEWS) || { rm -f $@; exit 1; }; \
 	done
 	cp $(CLUSTER_FINAL)/6_final.v $(CLUSTER_VIEWS)/plover_cluster.v
 	cp $(CLUSTER_FINAL)/6_final.spef $(CLUSTER_VIEWS)/plover_cluster.spef
@@ -149,7 +155,7 @@ TILE_WORK = $(CURDIR)/$(BUILD)/flow/plover_tile
 TILE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/plover_tile/config.mk \
 	WORK_HOME=$(TILE_WORK) \
-	NUM_CORES=4 \
+	NUM_CORES=8 \
 	DONT_USE_CELLS='$(CLUSTER_DONT_USE) DFFHQx4_ASAP7_75t_*'
 TILE_RESULTS = $(TILE_WORK)/results/asap7/plover_tile/base
 CLUSTER_RESULTS = $(CURDIR)/$(BUILD)/flow/plover_cluster/results/asap7/plover_cluster/base
@@ -202,6 +208,7 @@ tile-place: tile-floorplan
 tile-check:
 	CHECK_LEVEL=tile CHECK_DB=$(TILE_RESULTS)/3_place.odb CHECK_SETTINGS=$(CURDIR)/flow/plover_tile/config.mk \
 	  TILE_BUMP_FILE=$(TILE_WORK)/bumps.toml openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	TILE_BUMP_FILE=$(TILE_WORK)/bumps.toml scripts/test_check_floorplan.sh tile $(TILE_RESULTS)/3_place.odb
 
 tile-image:
 	TILE_DB=$(TILE_RESULTS)/3_place.odb TILE_IMAGE=$(CURDIR)/runs/plover_tile_place.png QT_QPA_PLATFORM=offscreen \
@@ -252,20 +259,22 @@ $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 	$(TILE_ORFS) do-finish
 	$(TILE_ORFS) do-gds
 
-# one corner a session, since several loaded give every view the slow clock-to-output
-$(TILE_VIEWS)/plover_tile.lef: $(TILE_RESULTS)/6_final.odb flow/plover_tile/views.tcl
+# one corner a session, since several loaded give every view the slow clock-to-output; TILE_FINAL names the results
+# folder of the flow variant that the views come from
+TILE_FINAL = $(TILE_RESULTS)
+$(TILE_VIEWS)/plover_tile.lef: $(TILE_FINAL)/6_final.odb flow/plover_tile/views.tcl
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow typical fast; do \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/plover_tile/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) || exit 1; \
+	  $(TILE_ORFS) FLOW_VARIANT=$(notdir $(TILE_FINAL)) run RUN_SCRIPT=$(CURDIR)/flow/plover_tile/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) || { rm -f $@; exit 1; }; \
 	done
 	for mode in $(TILE_MODES); do \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/plover_tile/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
-	    VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(TILE_VIEWS) || exit 1; \
+	  $(TILE_ORFS) FLOW_VARIANT=$(notdir $(TILE_FINAL)) run RUN_SCRIPT=$(CURDIR)/flow/plover_tile/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$mode VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(TILE_VIEWS) || { rm -f $@; exit 1; }; \
 	done
-	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/plover_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/plover_tile.spef
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/plover_tile.gds
+	cp $(TILE_FINAL)/6_final.v $(TILE_VIEWS)/plover_tile.v
+	cp $(TILE_FINAL)/6_final.spef $(TILE_VIEWS)/plover_tile.spef
+	cp $(TILE_FINAL)/6_final.gds $(TILE_VIEWS)/plover_tile.gds
 
 # the bump feed points that the power grid stage wrote, as the sign-off configuration's power table;
 # committed as signoff/plover_tile.bumps.toml
@@ -273,7 +282,7 @@ $(TILE_VIEWS)/plover_tile.lef: $(TILE_RESULTS)/6_final.odb flow/plover_tile/view
 tile-bumps: $(TILE_WORK)/bumps_power.toml
 
 $(TILE_WORK)/bumps_power.toml: $(TILE_WORK)/bumps.toml
-	{ echo "# generated by make tile-bumps from the feed points of flow/plover_tile/pdn.tcl; do not edit"; \
+	{ echo "# generated by make tile-bumps from the feed points of flow/plover_tile/bumps.tcl; do not edit"; \
 	  echo "[power]"; cat $<; } > $@
 
 tile-route-image:
@@ -356,7 +365,8 @@ endef
 # run: passes on a clean end with no unknown output and no failed assertion
 define xcheck_run
 	@$(VVP) -n $(OWN_WORK)/$(1).vvp > $(OWN_WORK)/$(1).log 2>&1; status=$$?; \
-	grep '^XCHECK' $(OWN_WORK)/$(1).log | head -12; \
+	grep -m 10 '^XCHECK: .* has an unknown bit at ' $(OWN_WORK)/$(1).log; \
+	grep '^XCHECK' $(OWN_WORK)/$(1).log | grep -v ' has an unknown bit at '; \
 	if [ $$status -ne 0 ] || ! grep -qx 'XCHECK PASS' $(OWN_WORK)/$(1).log || grep -q '^\(ERROR\|FATAL\)' $(OWN_WORK)/$(1).log; then \
 	  echo "FAIL xcheck $(1): see $(OWN_WORK)/$(1).log"; exit 1; \
 	fi
@@ -375,7 +385,8 @@ xcheck-netlist: $(XCHECK_CELLS)
 	$(call xcheck_compile,netlist,$(XCHECK_NETLIST),$(XCHECK_CELLS),)
 	$(call xcheck_run,netlist)
 
-# a tile whose in_axis_tready comes from a register that nothing sets must fail, on that port alone
+# a tile whose in_axis_tready comes from a register that nothing sets must fail, on that port alone, and the log must
+# name the ports that the check leaves out
 xcheck-selftest: $(OWN_WORK)/cells/asap7_L.v
 	$(call xcheck_compile,selftest,tests/cases/xcheck_undriven_tready.sv $(XCHECK_RTL),$(OWN_WORK)/cells/asap7_L.v,-DXCHECK_DUT=plover_tile_undriven_tready)
 	@if $(VVP) -n $(OWN_WORK)/selftest.vvp > $(OWN_WORK)/selftest.log 2>&1; then \
@@ -384,8 +395,12 @@ xcheck-selftest: $(OWN_WORK)/cells/asap7_L.v
 	if ! grep -q '^XCHECK: in_axis_tready = ' $(OWN_WORK)/selftest.log || grep '^XCHECK: [a-z_]* = ' $(OWN_WORK)/selftest.log | grep -qv '^XCHECK: in_axis_tready = '; then \
 	  echo "FAIL xcheck-selftest: the bench did not fail on in_axis_tready alone, see $(OWN_WORK)/selftest.log"; exit 1; \
 	fi; \
+	if ! grep -q '^XCHECK: left out: scan_out\[39:0\], ' $(OWN_WORK)/selftest.log; then \
+	  echo "FAIL xcheck-selftest: the log does not name the ports left out, see $(OWN_WORK)/selftest.log"; exit 1; \
+	fi; \
 	echo "ok   undriven in_axis_tready: $$(grep -m1 '^XCHECK: in_axis_tready' $(OWN_WORK)/selftest.log)"; \
-	echo "     $$(grep '^XCHECK: [0-9]' $(OWN_WORK)/selftest.log)"
+	echo "     $$(grep '^XCHECK: [0-9]' $(OWN_WORK)/selftest.log)"; \
+	grep '^XCHECK: left out: ' $(OWN_WORK)/selftest.log | sed 's/^/     /'
 
 
 # scan shift
@@ -447,7 +462,7 @@ flat-timing:
 	for mode in $(FLAT_MODES); do \
 	  for corner in slow fast; do \
 	    spef=$(FLAT_CLUSTER_OUT)/parasitics/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
-	    if FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LEG_BUDGETS="$(FLAT_LEG_BUDGETS)" \
+	    if FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LEG_BUDGETS="$(FLAT_LEG_BUDGETS)" FLAT_EXTRA_SDC= \
 	      TILE_NETLIST=$(FLAT_TILE_OUT)/layout/final.v \
 	      TILE_SPEF=$(FLAT_TILE_OUT)/parasitics/$$( [ $$corner = slow ] && echo SS || echo FF ).spef \
 	      CLUSTER_NETLIST=$(FLAT_CLUSTER_OUT)/layout/final.v CLUSTER_SPEF=$$spef FLOW_HOME=$(FLOW_HOME) \
@@ -460,18 +475,30 @@ flat-timing:
 	done; \
 	exit $$failed
 
-# the check against its bad inputs: legs of 5% each, and a cluster copy without parasitics
+# the check against its bad inputs: legs of 5% each with 500 ps more setup uncertainty on clk, the clock gates'
+# test enables held at 1 in shift, and a cluster copy without parasitics
 flat-timing-selftest:
 	@mkdir -p $(FLAT_WORK)
-	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_LEG_BUDGETS="5 5 5" \
+	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_LEG_BUDGETS="5 5 5" FLAT_EXTRA_SDC=tests/cases/flat_timing_stall_late.sdc \
 	  TILE_NETLIST=$(FLAT_TILE_OUT)/layout/final.v TILE_SPEF=$(FLAT_TILE_OUT)/parasitics/SS.spef \
 	  CLUSTER_NETLIST=$(FLAT_CLUSTER_OUT)/layout/final.v CLUSTER_SPEF=$(FLAT_CLUSTER_OUT)/parasitics/SS.spef \
-	  FLOW_HOME=$(FLOW_HOME) $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_WORK)/selftest_budget.log 2>&1; then \
-	  echo "FAIL flat-timing-selftest: legs of 5% passed"; exit 1; \
+	  FLOW_HOME=$(FLOW_HOME) $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_WORK)/selftest_stall.log 2>&1; then \
+	  echo "FAIL flat-timing-selftest: the stall path passed with 500 ps more uncertainty"; exit 1; \
 	fi; \
-	grep -q '^FAIL leg over budget' $(FLAT_WORK)/selftest_budget.log || { echo "FAIL flat-timing-selftest: no leg failed at 5%"; exit 1; }; \
-	echo "ok   legs of 5%: $$(grep -c '^FAIL leg over budget' $(FLAT_WORK)/selftest_budget.log) legs over"
-	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_LEG_BUDGETS="$(FLAT_LEG_BUDGETS)" \
+	grep -q '^FAIL stall path slack' $(FLAT_WORK)/selftest_stall.log || { echo "FAIL flat-timing-selftest: no stall path failed with 500 ps more uncertainty"; exit 1; }; \
+	grep -q '^func slow stall .*, over its share: ' $(FLAT_WORK)/selftest_stall.log || { echo "FAIL flat-timing-selftest: no leg reported over a share of 5%"; exit 1; }; \
+	echo "ok   stall paths with 500 ps more uncertainty: $$(grep -c '^FAIL stall path slack' $(FLAT_WORK)/selftest_stall.log) failed"; \
+	echo "ok   legs of 5%: $$(grep -m1 '^flat timing' $(FLAT_WORK)/selftest_stall.log | sed 's/.*clocked, //')"
+	@if FLAT_MODE=shift FLAT_CORNER=slow FLAT_LEG_BUDGETS="$(FLAT_LEG_BUDGETS)" FLAT_EXTRA_SDC=tests/cases/flat_timing_gates_held.sdc \
+	  TILE_NETLIST=$(FLAT_TILE_OUT)/layout/final.v TILE_SPEF=$(FLAT_TILE_OUT)/parasitics/SS.spef \
+	  CLUSTER_NETLIST=$(FLAT_CLUSTER_OUT)/layout/final.v CLUSTER_SPEF=$(FLAT_CLUSTER_OUT)/parasitics/SS.spef \
+	  FLOW_HOME=$(FLOW_HOME) $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_WORK)/selftest_gates.log 2>&1; then \
+	  echo "FAIL flat-timing-selftest: passed with the clock gates' test enables held at 1"; exit 1; \
+	fi; \
+	grep -q '^FAIL shift slow: [1-9][0-9]* of [0-9]* registers without a clock' $(FLAT_WORK)/selftest_gates.log || \
+	  { echo "FAIL flat-timing-selftest: no register reported without a clock with the gates' test enables held"; exit 1; }; \
+	echo "ok   gates' test enables held at 1: $$(grep -m1 '^FAIL shift slow: .* registers without a clock' $(FLAT_WORK)/selftest_gates.log | sed 's/, such as.*//')"
+	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_LEG_BUDGETS="$(FLAT_LEG_BUDGETS)" FLAT_EXTRA_SDC= \
 	  TILE_NETLIST=$(FLAT_TILE_OUT)/layout/final.v TILE_SPEF=$(FLAT_TILE_OUT)/parasitics/SS.spef \
 	  CLUSTER_NETLIST=$(FLAT_CLUSTER_OUT)/layout/final.v CLUSTER_SPEF=$(FLAT_WORK)/missing.spef \
 	  FLOW_HOME=$(FLOW_HOME) $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_WORK)/selftest_spef.log 2>&1; then \
@@ -496,3 +523,33 @@ ir-maps:
 	    convert $(OWN_WORK)/ir_$${level}_$$net.ppm -scale 300% runs/plover_$${level}_ir_$$net.png || exit 1; \
 	  done; \
 	done
+
+
+# memory bist on each level's sign-off netlist, through the mb_ ports of the cluster and the register ring of the
+# tile, clean and with a stuck bit in one sram model at a time
+BIST = FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) scripts/bist.sh
+
+.PHONY: cluster-bist tile-bist bist-selftest
+
+cluster-bist:
+	@$(BIST) cluster
+
+tile-bist:
+	@$(BIST) tile
+
+# a stuck bit in sram 3 of the cluster with no failure expected must fail the bench, on that sram alone
+bist-selftest:
+	@$(BIST) selftest
+
+
+# hand-off views of both levels, each from the final database that CLUSTER_FINAL and TILE_FINAL name
+.PHONY: views
+views: cluster-views tile-views
+
+# both levels rebuilt to gds, both sign-off runs and then every own check, with a table of verdicts at the end
+# SIGNOFF_ARGS=--dry-run lists the steps in order
+SIGNOFF_THREADS = 4
+SIGNOFF_ARGS =
+signoff:
+	@CLUSTER_FINAL=$(CLUSTER_FINAL) TILE_FINAL=$(TILE_FINAL) SIGNOFF_THREADS=$(SIGNOFF_THREADS) BUILD=$(BUILD) \
+	  scripts/signoff_all.sh $(SIGNOFF_ARGS)

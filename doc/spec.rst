@@ -526,8 +526,8 @@ Every run of the tile's bench drives fresh random values on all 40
 ``scan_in`` bits in every cycle and fails if ``scan_en`` is high at any clock
 edge. The func runs (workload, two_layer, stalls, core_reset, ring_reset,
 reset_min, refusal, requant and ring) and the mbist runs (bist and
-bist_stuck) check both modes, on the final netlists too, where ``scan_in``
-reaches the chains, in sign-off's gate-level simulation.
+bist_stuck) check this for both modes. Sign-off's gate-level simulation
+repeats them on the final netlists, where ``scan_in`` reaches the chains.
 
 Setup is closed at SS (0.63 V, 100 C) with 28 ps of uncertainty, and hold at
 SS and FF with 8 ps, both with 5% OCV. LVT is the main flavor, for the flops

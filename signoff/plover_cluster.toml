@@ -2,10 +2,15 @@ include = ["signoff/plover_cluster.limits.toml", "signoff/plover_cluster.landing
 design = "designs/plover_cluster.json"
 patience = 4
 
+# the flow folder and the flow variant of the final layout (base, or eco after the routed ECO); -D overrides them
+[vars]
+work = "build/flow/plover_cluster"
+variant = "base"
+
 [files]
-synth = "build/flow/plover_cluster/results/asap7/plover_cluster/base/1_2_yosys.v"
-odb = "build/flow/plover_cluster/results/asap7/plover_cluster/base/6_final.odb"
-gds = "build/flow/plover_cluster/results/asap7/plover_cluster/base/6_final.gds"
+synth = "$work/results/asap7/plover_cluster/base/1_2_yosys.v"
+odb = "$work/results/asap7/plover_cluster/$variant/6_final.odb"
+gds = "$work/results/asap7/plover_cluster/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -2,15 +2,16 @@ include = ["signoff/plover_tile.limits.toml", "signoff/plover_tile.bumps.toml"]
 design = "designs/plover_tile.json"
 patience = 8
 
-# the tile's flow folder and the cluster's hand-off views; others can be given with -D
+# the tile's flow folder, its final layout's flow variant and the cluster's hand-off views; others can be given with -D
 [vars]
 work = "build/flow/plover_tile"
+variant = "base"
 cluster_views = "build/flow/plover_cluster/views"
 
 [files]
 synth = "$work/results/asap7/plover_tile/base/1_2_yosys.v"
-odb = "$work/results/asap7/plover_tile/base/6_final.odb"
-gds = "$work/results/asap7/plover_tile/base/6_final.gds"
+odb = "$work/results/asap7/plover_tile/$variant/6_final.odb"
+gds = "$work/results/asap7/plover_tile/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

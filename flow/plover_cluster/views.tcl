@@ -13,22 +13,30 @@ foreach library [concat $libraries $::env(ADDITIONAL_LIBS)] {
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# write_timing_model counts the clock port's driving cell into every arc and so would hide hold at the tile,
-# so set_driving_cell is skipped while the constraints are read
 set ::clock_tree_built 1
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
-read_sdc $::env(CLUSTER_SDC)
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
 
-# the port loads came after the parasitics, which are read again so that those nets are timed with them
-read_spef $::env(RESULTS_DIR)/6_final.spef
-set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
+if {[info exists ::env(VIEW_MODE)]} {
+  # one mode's constraints with the port budgets resolved against this layout's tree
+  read_sdc $::env(PLOVER_ROOT)/constraints/plover_cluster.$::env(VIEW_MODE).sdc
+  write_sdc -no_timestamp $views/plover_cluster.$::env(VIEW_MODE).sdc
+  utl::info FLW 972 "plover_cluster constraints for $::env(VIEW_MODE) in $views"
+} else {
+  # write_timing_model counts the clock port's driving cell into every arc and so would hide hold at the tile,
+  # so set_driving_cell is skipped while the constraints are read
+  rename set_driving_cell sdc_set_driving_cell
+  proc set_driving_cell {args} {}
+  read_sdc $::env(CLUSTER_SDC)
+  rename set_driving_cell {}
+  rename sdc_set_driving_cell set_driving_cell
 
-write_timing_model -library_name plover_cluster_$corner $views/plover_cluster_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/plover_cluster.lef
+  # the port loads came after the parasitics, which are read again so that those nets are timed with them
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set_propagated_clock [all_clocks]
+  set_clock_latency -source 0 [all_clocks]
+
+  write_timing_model -library_name plover_cluster_$corner $views/plover_cluster_$corner.lib
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/plover_cluster.lef
+  }
+  utl::info FLW 971 "plover_cluster views for the $corner corner in $views"
 }
-utl::info FLW 971 "plover_cluster views for the $corner corner in $views"

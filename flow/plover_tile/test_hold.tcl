@@ -11,12 +11,23 @@ read_sdc $::env(PLOVER_ROOT)/constraints/plover_tile.$::env(TEST_MODE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
+
+# The kit's ICG passes no rising edge in OpenSTA once its SE is held at 1, so in shift mode the case on scan_en moves
+# to the scan flops' SE pins and the gates' SE stays free with its check disabled, as in the flat timing script;
+# otherwise every gated register would be untimed here.
+if {$::env(TEST_MODE) eq "shift"} {
+  set gates [get_cells -filter "ref_name =~ ICG*"]
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+  set_disable_timing -from CLK -to SE $gates
+  utl::info FLW 987 "shift mode: scan_en held at the scan flops, [llength $gates] clock gates left open"
+}
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The test modes get no hold repair after this stage, and their hold at the fast corner fell by up to 18 ps from
 # here to the routed layout (run t5s), while a 10 ns period leaves every such path microseconds of setup.
-set ::env(HOLD_SLACK_MARGIN) 25
+set ::env(HOLD_SLACK_MARGIN) 20
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

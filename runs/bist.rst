@@ -1,0 +1,167 @@
+BIST on the final netlists
+==========================
+
+Memory BIST was simulated on the final netlists of sign-off runs s2 (the
+cluster) and t5s (the tile, layout t5b), as those runs wrote them
+(``build/signoff/plover_cluster/layout/final.v`` and
+``build/signoff/plover_tile/layout/final.v``). The working tree stood at
+commit 36f2586 with uncommitted changes, none of which touched these
+netlists. The bench (``tests/bist_tb.sv``) and its script
+(``scripts/bist.sh``) are those committed with this record.
+
+.. list-table:: Netlists
+   :header-rows: 1
+
+   * - level
+     - run
+     - md5, first 12 digits
+   * - cluster
+     - s2
+     - 4e1b111b8799
+   * - tile
+     - t5s
+     - 95a4c66d16fa
+
+The tile's netlist holds the four clusters as instances of
+``plover_cluster``, and the cluster's netlist serves all four. Cells are the
+kit's RVT Verilog models renamed to the L and SL flavors, with 20 ps from
+clock to output on every flop as in the scan-shift simulation, and the
+clock tree at zero delay. The SRAMs are the project's simulation models in
+``tb/models``. Icarus Verilog 13.0 ran every simulation, with ``clk`` at
+943 ps and ``ring_clk`` at 4.0 ns, in mbist mode (``test_mode`` and
+``scan_en`` at 0).
+
+These results rest on the project's simulation models of the SRAMs and the
+kit's cell models. They are not silicon results and say nothing about timing.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - runs
+     - wall time
+     - result
+   * - ``make cluster-bist``
+     - clean, stuck bit in SRAM 2
+     - 18 s
+     - pass
+   * - ``make tile-bist``
+     - clean, three stuck bits, three runs at a time
+     - 1,362 s
+     - pass
+   * - ``make bist-selftest``
+     - stuck bit in SRAM 3, no failure expected
+     - 19 s
+     - the bench failed on SRAM 3 alone, as required
+
+A stuck bit is injected by the plusargs ``+sram_stuck`` (a text that the
+instance path must contain, with one ``*`` allowed) and ``+sram_stuck_bit``.
+The model then reads that bit of every word as 1. A run passes when every
+SRAM's result equals the one expected for it, so a stuck run passes only if
+BIST reports exactly the SRAM with the stuck bit as failing.
+
+Cluster
+-------
+
+The cluster bench drives the ``mb_`` ports as the spine does: a one-cycle
+``mb_start`` after reset, then ``mb_done`` and ``mb_fail`` are read. BIST
+ended 2,562 cycles after the start in both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - clean
+     - bit 5 of SRAM 2 stuck
+   * - bank SRAM 0
+     - pass
+     - pass
+   * - bank SRAM 1
+     - pass
+     - pass
+   * - bank SRAM 2
+     - pass
+     - FAIL
+   * - bank SRAM 3
+     - pass
+     - pass
+
+Tile
+----
+
+The tile bench reaches the tile only through its ports, and the register
+ring is its only access. After both resets it reads ``ID`` (0x0EC1, answered
+at the first access), writes ``MULT`` with 0xA5C3 and 0x5A3C and reads each
+back, and writes and reads back ``BIST_SELECT`` = 7. Every response came in
+its own slot, 10 ring cycles after the request. It then writes
+``BIST_START``, checks that ``STATUS`` shows ``BIST_RUNNING`` without
+``REFUSED`` and that ``in_axis_tready`` and ``nbr_ready`` are low, and polls
+``STATUS`` every 500 ``clk`` cycles until ``BIST_DONE``. BIST was done within
+20,615 cycles of the start in every run, so the neighbor-list SRAM's engine
+sets the length. ``BIST_FAIL_BANKS``, ``BIST_FAIL_SPINE`` and the
+``BIST_FAIL`` bit of ``STATUS`` are read last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - clean
+     - cluster 2 SRAM 1, bit 77
+     - weight SRAM 1, bit 100
+     - neighbor list, bit 30
+   * - cluster 0 bank SRAMs 0 to 3
+     - pass
+     - pass
+     - pass
+     - pass
+   * - cluster 1 bank SRAMs 0 to 3
+     - pass
+     - pass
+     - pass
+     - pass
+   * - cluster 2 bank SRAM 0
+     - pass
+     - pass
+     - pass
+     - pass
+   * - cluster 2 bank SRAM 1
+     - pass
+     - FAIL
+     - pass
+     - pass
+   * - cluster 2 bank SRAMs 2 and 3
+     - pass
+     - pass
+     - pass
+     - pass
+   * - cluster 3 bank SRAMs 0 to 3
+     - pass
+     - pass
+     - pass
+     - pass
+   * - weight SRAM 0
+     - pass
+     - pass
+     - pass
+     - pass
+   * - weight SRAM 1
+     - pass
+     - pass
+     - FAIL
+     - pass
+   * - neighbor-list SRAM
+     - pass
+     - pass
+     - pass
+     - FAIL
+   * - ``BIST_FAIL_BANKS``, ``BIST_FAIL_SPINE``
+     - 0x0000, 0x0000
+     - 0x0200, 0x0000
+     - 0x0000, 0x0002
+     - 0x0000, 0x0004
+
+Each SRAM has its own line in the simulation log (``build/bist/tile/``),
+and the table groups those with equal results.
