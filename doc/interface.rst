@@ -159,7 +159,11 @@ Tile ports
 
 Chains 8k to 8k+7 run through cluster k, chains 32 to 38 through the top's
 core domain and chain 39 through the ring domain. In the RTL the scan
-outputs are driven low; the chains are stitched after placement.
+outputs are driven low, and the chains are stitched after placement. On the
+layout ``scan_in`` is ignored in func and mbist mode, and ``scan_out`` shows
+the last flop of each chain, which has no defined value outside shift mode.
+``scan_out`` is therefore not a control output and must not be sampled
+outside shift mode.
 
 Reset
 -----

@@ -12,9 +12,10 @@ status=0
 
 step() {
   local name=$1
+  local begin=$SECONDS
   shift
   if "$@" >$logs/$name.log 2>&1; then
-    echo "ok   $name"
+    echo "ok   $name ($((SECONDS - begin)) s)"
   else
     echo "FAIL $name (see $logs/$name.log)"
     tail -20 $logs/$name.log
@@ -30,9 +31,10 @@ verdict() {
 
 signoff_step() {
   local name=$1
+  local begin=$SECONDS
   shift
   if signoff run -j 4 "$@" >$logs/$name.log 2>&1 && verdict $logs/$name.log; then
-    echo "ok   $name: $(tail -1 $logs/$name.log)"
+    echo "ok   $name ($((SECONDS - begin)) s): $(tail -1 $logs/$name.log)"
   else
     echo "FAIL $name (see $logs/$name.log)"
     grep -E "^(FAIL|PASS|SIGNOFF)|note: survivor" $logs/$name.log | head -40
@@ -40,42 +42,57 @@ signoff_step() {
   fi
 }
 
-# model self-test and generated cases up to date
+# cluster through global placement, then its floorplan rules and constraints
+cluster_layout() {
+  local placed=build/flow/plover_cluster/results/asap7/plover_cluster/base/3_place.odb
+  local result=0
+  # eight threads here, since this placement is the path that sets CI's time; the count stays pinned
+  step cluster_place make cluster-place CLUSTER_FLOW_ARGS=NUM_CORES=8 || return 1
+  signoff_step cluster_early signoff/plover_cluster.toml --early $placed --out build/signoff/ci_cluster_early &
+  local early=$!
+  step cluster_check make cluster-check || result=1
+  step cluster_vt make cluster-vt vt-selftest || result=1
+  wait $early || result=1
+  return $result
+}
+
+# tile constraints on its synthesized netlist, which needs nothing from the cluster's layout
+tile_netlist() {
+  step tile_synth make tile-netlist || return 1
+  signoff_step tile_early signoff/plover_tile.toml --early build/flow/plover_tile/results/asap7/plover_tile/base/1_2_yosys.v \
+    --out build/signoff/ci_tile_early
+}
+
+# model self-test and generated cases up to date, before any bench reads the cases
 step model python3 model/plover_model.py || status=1
 step cases bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat tests/cases' || status=1
+
+# the cluster's synthesis and placement are the longest chain and start first, and the other jobs, which have time
+# to spare, run beside them at a lower priority
+yield_cpu() {
+  renice -n 10 -p $BASHPID >/dev/null
+  "$@"
+}
+
+cluster_layout &
+jobs_started=($!)
+yield_cpu signoff_step tile_function signoff/plover_tile.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_tile &
+jobs_started+=($!)
+yield_cpu signoff_step cluster_function signoff/plover_cluster.toml --only lock,design,bench,mutants \
+  --out build/signoff/ci_cluster &
+jobs_started+=($!)
+yield_cpu tile_netlist &
+jobs_started+=($!)
 
 # four-state reset check on the RTL, and the own checks against their bad cases
 step xcheck make xcheck-rtl xcheck-selftest || status=1
 
-# function at both levels, beside the cluster's placement
-signoff_step tile_function signoff/plover_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile &
-tile_function=$!
-signoff_step cluster_function signoff/plover_cluster.toml --only lock,design,bench,mutants --out build/signoff/ci_cluster &
-cluster_function=$!
+for job in "${jobs_started[@]}"; do
+  wait $job || status=1
+done
 
-# cluster through global placement, then its floorplan rules and constraints
-placed=build/flow/plover_cluster/results/asap7/plover_cluster/base/3_place.odb
-if step cluster_place make cluster-place; then
-  signoff_step cluster_early signoff/plover_cluster.toml --early $placed --out build/signoff/ci_cluster_early &
-  cluster_early=$!
-  step cluster_check make cluster-check || status=1
-  step cluster_vt make cluster-vt vt-selftest || status=1
-  wait $cluster_early || status=1
-else
-  status=1
-fi
-
-# tile constraints on its synthesized netlist
-if step tile_synth make tile-netlist; then
-  signoff_step tile_early signoff/plover_tile.toml --early build/flow/plover_tile/results/asap7/plover_tile/base/1_2_yosys.v \
-    --out build/signoff/ci_tile_early || status=1
-else
-  status=1
-fi
-
-wait $tile_function || status=1
-wait $cluster_function || status=1
-
+echo "wall time $SECONDS s"
 if [ $status -eq 0 ]; then
   echo "CI PASS"
 else

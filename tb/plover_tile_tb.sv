@@ -166,6 +166,27 @@ module plover_tile_tb;
       fail($sformatf("in test mode an output moved %0.3f ns after the last rising edge of scan_clk",
                      $realtime - scan_rise_time));
 
+  // scan inputs take fresh random bits every cycle from a generator of their own, so that the
+  // bench's other draws keep their order
+  logic [63:0] scan_state;
+
+  initial begin
+    @(negedge core_clock);
+    scan_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
+    forever begin
+      scan_state ^= scan_state << 13;
+      scan_state ^= scan_state >> 7;
+      scan_state ^= scan_state << 17;
+      scan_in = scan_state[39:0];
+      @(negedge core_clock);
+    end
+  end
+
+  // the false paths from scan_in and to scan_out in func and mbist rest on scan_en held low
+  always @(posedge core_clock)
+    assert (scan_en === 1'b0)
+      else fail("scan_en is high in a run that holds it low");
+
   // core side monitor
   longint clk_cycle;
   int     core_low_edges;

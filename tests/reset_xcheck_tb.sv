@@ -85,6 +85,9 @@ module reset_xcheck_tb;
   int      ring_checks = 0;
   int      failures = 0;
 
+  // scan_out is sampled and its unknowns counted, but they do not fail the check
+  int      left_out_unknown = 0;
+
   function automatic bit unknown(input logic [127:0] value, input int width);
     for (int index = 0; index < width; index++)
       if (value[index] !== 1'b0 && value[index] !== 1'b1)
@@ -114,7 +117,8 @@ module reset_xcheck_tb;
       expect_known("out_axis_tlast", out_axis_tlast, 1);
       expect_known("out_axis_tuser", out_axis_tuser, 9);
       expect_known("nbr_ready", nbr_ready, 1);
-      expect_known("scan_out", scan_out, 40);
+      if (unknown(scan_out, 40))
+        left_out_unknown++;
       if (out_axis_tvalid === 1'b1)
         expect_known("out_axis_tdata", out_axis_tdata, 128);
     end
@@ -131,6 +135,8 @@ module reset_xcheck_tb;
 
   // reset, then idle
   initial begin
+    $display("XCHECK: left out: scan_out[39:0], %s%s", "a test output that shows the last flop of each scan chain and ",
+             "carries no defined value outside shift mode (Plover-ECU specification, section Clocks and modes)");
     #(RESET_LOW_NS);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -139,6 +145,7 @@ module reset_xcheck_tb;
     checking = 1'b0;
 
     $display("XCHECK: %0d core and %0d ring samples after reset, %0d unknown", core_checks, ring_checks, failures);
+    $display("XCHECK: left out: scan_out unknown in %0d of %0d core samples, not counted", left_out_unknown, core_checks);
     if (failures != 0 || core_checks < CORE_CYCLES - 1 || ring_checks == 0)
       $fatal(1, "XCHECK FAIL");
     $display("XCHECK PASS");

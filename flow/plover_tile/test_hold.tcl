@@ -25,8 +25,13 @@ if {$::env(TEST_MODE) eq "shift"} {
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
+repair_timing_helper -hold
+
 # The test modes get no hold repair after this stage, and their hold at the fast corner fell by up to 18 ps from
-# here to the routed layout (run t5s), while a 10 ns period leaves every such path microseconds of setup.
+# here to the routed layout (run t5s), while a 10 ns period leaves every register path microseconds of setup. Paths
+# from the ports keep the flow's margin, since their buffers lie on the functional port budgets too: a 20 ps margin
+# on them put three hold buffers on out_axis_tready and cost 39 ps of functional setup (run t6).
+set_false_path -hold -from [all_inputs]
 set ::env(HOLD_SLACK_MARGIN) 20
 repair_timing_helper -hold
 detailed_placement

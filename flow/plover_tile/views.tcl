@@ -38,6 +38,64 @@ if {[info exists ::env(VIEW_MODE)]} {
   write_timing_model -library_name plover_tile_$corner $views/plover_tile_$corner.lib
   if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/plover_tile.lef
+
+    # the abstract blocks every layer over the whole tile; on M7 it is opened again over the chip's reserved bands
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set bands {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq "M7"} {
+        lappend bands [list [$box xMin] [$box xMax]]
+      }
+    }
+    if {![llength $bands]} {
+      utl::error FLW 998 "no reserved M7 bands in the layout"
+    }
+    set rects {}
+    set x [$die xMin]
+    foreach band [lsort -integer -index 0 $bands] {
+      lassign $band x0 x1
+      if {$x0 > $x} {
+        lappend rects [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {$x / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+          [expr {$x0 / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+      }
+      set x [expr {max($x, $x1)}]
+    }
+    if {$x < [$die xMax]} {
+      lappend rects [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {$x / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+        [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    }
+    set file [open $views/plover_tile.lef]
+    set lines [split [read $file] "\n"]
+    close $file
+    set output {}
+    set in_obs 0
+    set on_m7 0
+    set replaced 0
+    foreach line $lines {
+      if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+      if {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        set on_m7 [expr {$layer eq "M7"}]
+        lappend output $line
+        if {$on_m7} {
+          lappend output {*}$rects
+          incr replaced
+        }
+        continue
+      }
+      if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0; set on_m7 0 }
+      if {$on_m7 && [regexp {^\s*(RECT|POLYGON)} $line]} continue
+      lappend output $line
+    }
+    if {$replaced != 1} {
+      utl::error FLW 999 "found $replaced M7 obstruction layers in the abstract, expected one"
+    }
+    set file [open $views/plover_tile.lef w]
+    puts -nonewline $file [join $output "\n"]
+    close $file
+    utl::info FLW 994 "abstract: M7 open over [llength $bands] reserved bands"
   }
   utl::info FLW 996 "tile views for $corner"
 }

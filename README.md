@@ -95,8 +95,27 @@ layout). The tile's views of t5b were written by the commands of `make
 tile-views` run by hand, since the tree script changed after t5b and make
 would rebuild from the tree.
 
+The four-state reset check passes on both final netlists of runs s2 and t5s
+(`make xcheck-netlist` with `XCHECK_NETLIST` set to the two sign-off
+netlists). It leaves `scan_out` out, because outside shift mode that port
+shows the last flop of each chain and carries no defined value, and it names
+the port and counts its unknown samples in its log (499 of 499 after reset,
+since the chains end on flops without reset). Every other output is known.
+
+Every run of the bench drives random `scan_in` in every cycle and fails if
+`scan_en` rises, which the false paths from `scan_in` and to `scan_out` in
+func and mbist rest on. Both checks were seen to fail on a bad input. A copy
+of the bench that pulses `scan_en` for 1 ns fails the workload run, and a
+copy of the RTL that feeds `scan_in[0]` into each cluster's multiplier
+register fails it too, while the bench with `scan_in` held at 0 passes it.
+
 CI (`.ci/run`) passed at commit 39f5caf in 22 minutes 39 seconds on 15 cores,
-against an aim of 20; most of it is the cluster's synthesis and placement.
+against an aim of 20. It now runs the tile's synthesis and `--early` run beside
+the cluster's synthesis and placement, and the other jobs at a lower priority.
+On the tree of commit 3306de8 with that change it passed in 21 minutes 25
+seconds on the same 15 cores, while other jobs kept the load average near 8.
+The cluster's synthesis and placement (1,126 s) and its `--early` run (157 s)
+are now the whole critical path, and the aim is not met yet.
 
 Open, each with its figure in `signoff/pending` and the run records:
 
@@ -117,9 +136,6 @@ Open, each with its figure in `signoff/pending` and the run records:
   buffer against 320 ps).
 - Clock-pin slew at typical over 60 ps on two pins of the weight BIST, and
   one port register 52 ps from the mean against 47 ps (t5s).
-- The four-state check on the final netlists (`make xcheck-netlist`) finds
-  `scan_out` unknown after reset in functional mode, since the chains end on
-  flops without reset; every other output is known. It stays a listed miss.
 - Flat timing (`make flat-timing`, both levels' sign-off netlists with each
   cluster copy's parasitics) fails. In func mode at SS it reads setup
   -65.2 ps on the chain from `scan_in[5]` into cluster 0 and hold -0.9 ps at
@@ -133,16 +149,70 @@ Open, each with its figure in `signoff/pending` and the run records:
 - The SDC sets no slew limit on clock paths, so the clock-path slew script
   that such a limit calls for is not written.
 
-Surviving mutants of run s2 (sign-off draws them), which the bench does not
-catch. None of them has been analyzed yet, so each stays listed as a miss:
+### Surviving mutants
 
-| mutant | kind |
-|---|---|
-| `plover_bank_controller.sv:115` `reset_n` stuck at 1 in the read-valid register's reset | all |
-| `plover_edge_former.sv:73` `former_valid` stuck at 1 | all |
-| `plover_mac_array.sv:92` `early_valid` inverted in `schedule_valid \|\| early_valid` | all |
-| `plover_mac_array.sv:59` `advance` stuck at 1 | control |
-| `plover_mac_lane.sv:52` `!st_stall` stuck at 1 in a centroid clock gate's enable | control |
+Run s2 catches 27 of 30 drawn mutants (90%) and 18 of 20 in control logic
+(90%), above the 85% and 70% bars. Its five survivors were read against the
+RTL, and each is equivalent in the tile. No sequence at the tile's ports
+changes any cluster output, so no test of the tile's bench can catch them.
+Sign-off proves mutants on the cluster alone with free inputs, so they stay
+survivors in its count. A copy of the RTL with each mutant in all four
+clusters, and with the RTL's assertions left out as in sign-off's mutants,
+gave every cluster output the same value in every cycle of the bench's
+twelve runs as the RTL itself. That supports the proofs below but does not
+replace them.
 
-Run s2 counts 27 of 30 (90%) and 18 of 20 in control logic (90%) caught, above the
-85% and 70% bars.
+| mutant | kind | verdict |
+|---|---|---|
+| `plover_bank_controller.sv:115` `reset_n` stuck at 1 in the read-valid register's reset | all | equivalent in the tile |
+| `plover_edge_former.sv:73` `former_valid` stuck at 1 | all | equivalent in the tile |
+| `plover_mac_array.sv:92` `early_valid` inverted in `schedule_valid \|\| early_valid` | all | equivalent in the tile |
+| `plover_mac_array.sv:59` `advance` stuck at 1 | control | equivalent in the tile |
+| `plover_mac_lane.sv:52` `!st_stall` stuck at 1 in a centroid clock gate's enable | control | equivalent in the tile |
+
+`plover_bank_controller.sv:115`. The cluster's reset is the spine's core
+reset three clk edges later (the tile's `cluster_rst_n` register and the
+cluster's two-stage pipeline), and the crossbar clears `bk_req` at the
+spine's first reset edge. `read_valid_reg` is two registers behind the
+cluster's `bk_req` entry register, so at the cluster's first reset edge it
+loads 0 with or without its reset, and `read_issued`, which keeps its reset,
+holds it at 0 until the reset ends.
+
+`plover_edge_former.sv:73`. The sequencer clears the channel, term and
+neighbor fields of `wt_ctrl` whenever its valid bit is low, at reset and as
+the channel wraps from 63 after the last pass, so an empty former stage holds
+channel 0. There `word_done` stays low and no credit moves, and
+`element_last` stays low, so the lanes' extra accumulations while idle raise
+no `term_end`, and the first element of a layer clears them again. The
+centroid registers take the FIFO head while idle and are loaded again from
+the layer's first centroid word before they are read. `st_req` differs only
+if `st_stall` is high while the former stage is empty, and in the tile every
+cluster holds the same item and asks for a stall only for a valid one.
+
+`plover_mac_array.sv:92`. The product clock gate then differs in two states.
+With no valid item in the entry, former and element stages the mutant opens
+it, and the weight and product registers load values that nothing reads,
+since the accumulators open only for a valid element, whose product is
+loaded with the gate open either way. With a valid item in the former stage
+alone it would close the gate on that item, which needs a run of valid
+schedule items one item long. The sequencer's valid stays high for 2,176
+cycles a point, and a core reset empties the stages from the entry stage
+backwards, as the end of a layer does, before the cluster's own reset clears
+them.
+
+`plover_mac_array.sv:59` and `plover_mac_lane.sv:52`. Both differ from the
+RTL only at edges where `st_stall` is high. In the tile that happens only at
+the start of a layer, while the first centroid word is on its way (5 cycles
+a layer in every run of the bench, counted with a probe in a copy of it).
+The element, accumulate and reduce stages then hold no valid item and the
+requantizer is idle, because a start is accepted only after the previous
+layer's last result is written. Later in a layer the FIFO does not run dry,
+because word k + 4 is requested once word k is freed and reaches the FIFO
+within about 15 cycles, bank conflicts included, while the lanes need it 48
+cycles later. With `advance` stuck at 1 the array's control registers move
+during that stall, but the valid bits load the values that they hold, and
+the other fields are loaded again before a valid item reaches them. Lane
+19's centroid gate opens at a stall edge only with `save_centroid` or
+`shift` high, and both are low then. A bench that drives the cluster's ports
+and raises `st_stall` in the middle of a layer would catch both, but the
+spine never does so.
