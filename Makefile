@@ -29,7 +29,7 @@ CLUSTER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
 CLUSTER_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/plover_cluster/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/flow/plover_cluster \
-	NUM_CORES=4 \
+	NUM_CORES=6 \
 	DONT_USE_CELLS='$(CLUSTER_DONT_USE) DFFHQx4_ASAP7_75t_*' \
 	$(CLUSTER_FLOW_ARGS)
 
@@ -258,6 +258,31 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
 $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 	$(TILE_ORFS) do-finish
 	$(TILE_ORFS) do-gds
+
+# slew and hold ECO on the routed tile, as the flow variant eco, with the same script as the cluster's
+TILE_ECO = $(TILE_WORK)/results/asap7/plover_tile/eco
+TILE_ECO_REPORTS = $(TILE_WORK)/reports/asap7/plover_tile/eco
+TILE_ECO_HOLD_MARGIN = 3
+
+.PHONY: tile-eco
+tile-eco: $(TILE_ECO_REPORTS)/6_final_func.rpt
+
+$(TILE_ECO)/5_route.odb: $(TILE_RESULTS)/6_final.odb flow/lib/eco.tcl
+	mkdir -p $(TILE_ECO) $(TILE_ECO_REPORTS) $(TILE_WORK)/logs/asap7/plover_tile/eco
+	cp $(TILE_RESULTS)/scan_chains.txt $(TILE_ECO)/scan_chains.txt
+	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE_DB=$(TILE_RESULTS)/5_route.odb ECO_SOURCE_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_SDC=$(CURDIR)/constraints/plover_tile.func.sdc \
+	  ECO_ROUTE_SETTINGS=$(CURDIR)/flow/plover_tile/global_route.tcl
+
+$(TILE_ECO)/6_final.odb: $(TILE_ECO)/5_route.odb
+	$(TILE_ORFS) FLOW_VARIANT=eco do-finish
+	$(TILE_ORFS) FLOW_VARIANT=eco do-gds
+
+$(TILE_ECO_REPORTS)/6_final_func.rpt: $(TILE_ECO)/6_final.odb flow/plover_tile/report_stage.tcl
+	for mode in $(TILE_MODES); do \
+	  $(TILE_REPORT) FLOW_VARIANT=eco REPORT_STAGE=6_final REPORT_MODE=$$mode RUN_LOG_NAME_STEM=6_final_report_$$mode || exit 1; \
+	done
 
 # one corner a session, since several loaded give every view the slow clock-to-output; TILE_FINAL names the results
 # folder of the flow variant that the views come from

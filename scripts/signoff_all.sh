@@ -85,7 +85,9 @@ echo "sign-off threads: $threads"
 cluster_stages=(cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-finish)
 [ "$(basename $cluster_final)" = eco ] && cluster_stages+=(cluster-eco)
 cluster_stages+=(cluster-views cluster-landings)
-tile_stages=(tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-finish tile-views tile-bumps)
+tile_stages=(tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-finish)
+[ "$(basename $tile_final)" = eco ] && tile_stages+=(tile-eco)
+tile_stages+=(tile-views tile-bumps)
 built=1
 for stage in "${cluster_stages[@]}" "${tile_stages[@]}"; do
   if [ $built -eq 0 ]; then

@@ -123,8 +123,10 @@ proc buffer_net {block net master name is_input x y} {
   set inner [odb::dbNet_create $block "${name}_net"]
   if {$is_input} {
     foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $inner
+      }
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
@@ -165,6 +167,17 @@ for {set chain 0} {$chain < 32} {incr chain} {
       buffer_net $block $run $port_master "chain_repeater_$stem" 0 [$box xMin] $repeater_y
     }
     $run setDoNotTouch 1
+
+    # one driver and one load on the straight run
+    set drivers 0
+    set loads 0
+    foreach iterm [$run getITerms] {
+      if {[$iterm isOutputSignal]} { incr drivers }
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$drivers != 1 || $loads != 1} {
+      utl::error FLW 988 "[$run getName] has $drivers drivers and $loads loads, not one of each"
+    }
   }
 }
 utl::info FLW 983 "chain pins: $removed placement buffers removed, a pin buffer and a repeater for each of 64 pins"
