@@ -254,8 +254,9 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb flow/plover_tile/global_r
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
 	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# the cluster's gds goes into the merge when it exists; until then the tile's gds holds the cluster as an empty cell
-$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+# the cluster's gds goes into the merge when it exists; until then the tile's gds holds the cluster as an empty cell.
+# A new cluster gds merges again.
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb $(wildcard $(CLUSTER_VIEWS)/plover_cluster.gds)
 	$(TILE_ORFS) do-finish
 	$(TILE_ORFS) do-gds
 

@@ -42,9 +42,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 source $::env(ECO_ROUTE_SETTINGS)
 global_route -start_incremental
 
-# slew first, since sign-off read four pins over the Liberty limit on the routed base; then hold with a margin for
-# the few ps by which the tile's flat timing reads a block's hold worse than the block alone
+# slew first, then setup, which the cluster leaves to this stage, then hold with a margin for the few ps by which
+# flat timing reads a block's hold worse than the block alone
 repair_design -verbose
+repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 hold_summary "after the repair, estimates on the changed nets"
 

@@ -84,3 +84,7 @@ export SLEW_MARGIN = 20
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/global_route.tcl
+# no repair at global route: with 1,218 or 2,900 hold buffers (10 and 15 ps margins) the incremental route after
+# them had not ended after 39 and 66 minutes (runs c10 and c11), so hold and slew are repaired on the routed
+# database by the ECO stage
+export SKIP_INCREMENTAL_REPAIR = 1

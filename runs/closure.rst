@@ -1,0 +1,63 @@
+Closure runs c10, c11, t6 and their sign-off
+============================================
+
+These runs rebuilt both levels with the grids of the power grid trials
+(``runs/power_grid.rst``), the south-edge test pins at the feet of the
+channel and the west column, the scan ports false in func and mbist mode, and
+hold repaired in the flow at global route. Each started from the stage that
+its inputs changed, by make alone.
+
+Cluster c10 and c11
+-------------------
+
+Run c10 rebuilt the cluster from the floorplan with M5 pairs every 2.7 um,
+a 20% slew margin for repair, and a 15 ps hold margin at global route. Its
+tree met setup and hold on placement estimates (setup +0.3 ps, hold +0.7 ps
+at FF, 4,248 hold buffers as in c7). Global route had no overflow
+(20.65% of the resources used), so the denser M5 cost no overflow. The hold
+repair at global route then took 1,183 s and about 2,900 buffers (+1.6%
+area), left one endpoint at -15.2 ps (RSZ-0064), and the incremental route
+after it had not ended after 66 minutes. A stack sample showed it in
+``FastRouteCore::findNetsNearPosition`` under ``updateDirtyRoutes``, working
+through the congestion that the new buffers made. The run was stopped.
+
+Run c11 took the same tree with a 10 ps margin at global route. The repair
+met it with 1,218 hold buffers (+0.7% area, 494 s), and the incremental route
+after it had not ended after 39 minutes either; a stack sample showed it maze
+routing the dirty nets again and again. A global route of the same tree with
+no repair, started beside it as a hedge (``SKIP_INCREMENTAL_REPAIR=1``, flow
+variant ``hedge``, four threads), ended in 1,150 s with no overflow, and its
+database was copied into the base variant for the detailed route; that copy
+is the one hand step of these runs, and the cluster's configuration now sets
+``SKIP_INCREMENTAL_REPAIR`` so that make gives the same database. Without
+repair the global route read setup -64.0 ps (TNS -3,623 ps, 177 endpoints)
+and hold -34.3 ps at FF (59 endpoints). Setup, hold and slew are therefore
+left to the routed ECO, which now repairs setup before hold.
+
+Tile t6
+-------
+
+Run t6 rebuilt the tile from the floorplan. The floorplan check passed with
+the new rules (56 bumps, 7 columns of 8 rows alternating VDD and VSS; 16 M7
+bands, 33.33% of 5,535 tracks, landings at most 21.8 um apart; 119 south
+pins, all in the channel or the west column), and so did its bad cases. The
+IR trial on the placed database read 1.58% on VDD and 1.55% on VSS. Placement
+met setup by 56 ps.
+
+Its first tree put the 20 ps test-mode hold margin on the port paths too:
+three hold buffers on ``out_axis_tready`` cost 39 ps of functional setup
+(``u_result_streamer.return_cluster[0]``, -39.2 ps). Test-mode hold now keeps
+the flow's 10 ps on paths from ports and adds the 20 ps only on register
+paths, and the tree then read -25.6 ps. Global route of that tree ended
+without overflow after 37 extra iterations (2,335 s) but stopped in repair:
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'chain_port_scan_in_9/Y' and net 'chain_repeater_scan_in_9_net' ...
+
+The chain repeaters of the scan inputs had taken every pin of the pin
+buffer's net, the pin buffer's own output included, so each repeater's input
+was left undriven and its output had two drivers. The repeater now takes
+only the loads, and the tree stage stops unless each straight run has one
+driver and one load. The tile was rebuilt from the tree.
