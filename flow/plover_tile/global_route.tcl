@@ -7,6 +7,3 @@
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M4 0.10
 
-# hold at the fast corner fell by up to 10 ps from this repair to the routed layout (runs c8 and t5b), and flat
-# timing reads a block's hold a few ps worse than its own run
-set ::env(HOLD_SLACK_MARGIN) 15

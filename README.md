@@ -11,13 +11,13 @@ register ring. It is built in ASAP7 for 943 ps (1.06 GHz).
 
 ![Routed tile (run t5b): four clusters around the spine, weight SRAMs at its centre, neighbor list in the west column](runs/plover_tile_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS with no
-router violation and have whole `signoff` runs on record: the cluster (run
-s2) fails only on 7 ps of hold at FF, four slew pins and its share of IR
-drop; the tile (run t5s, layout t5b) fails on the functional timing of the
-scan chains through the clusters (-58 ps), 7.8 ps of hold in shift mode,
-the scan inputs' slew, clock slew and port skew on a few pins, and IR drop
-far over its share. RTL is frozen at commit f4031cc.
+The design is **not signed off**. The last whole `signoff` runs on record
+are s2 (cluster) and t5s (tile, layout t5b). Since then both grids were
+derived from the current and rebuilt (IR trials 0.45% and 1.58% against the
+0.6% and 1.8% shares, `runs/power_grid.rst`), the tile's south-edge test
+pins were moved to the feet of the channel and the west column, and both
+levels were rebuilt from the floorplan (runs c10, c11 and t6,
+`runs/closure.rst`). RTL is frozen at commit f4031cc.
 
 ## Targets
 
@@ -50,14 +50,18 @@ for `make ir-maps` only), Python 3 with docutils, and `rumur` for `make model`.
 | `.ci/run` | the test command: model self-test, generated cases, four-state reset check, bench, coverage and mutants at both levels, the cluster placed and held to its floorplan rules, `signoff --early` on both levels |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make model` | the Murphi models of the gather protocol and the stall (outside CI) |
-| `make cluster-place cluster-cts cluster-grt cluster-route cluster-finish cluster-views` | the cluster from synthesis to GDS and its hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF) |
-| `make cluster-eco` | the slew and hold ECO on the routed cluster, as its own flow variant |
-| `make tile-place tile-cts tile-grt tile-route tile-finish tile-views` | the tile on the cluster's hand-off views |
+| `make signoff` | from a clean checkout, both levels to GDS (cluster, its ECO when chosen, its views and landings, then the tile), `signoff run` on each level and every own check below, with a table of verdicts; fails when any step does not pass (`SIGNOFF_ARGS=--dry-run` lists the steps) |
+| `make cluster-place cluster-cts cluster-grt cluster-route cluster-finish` | the cluster from synthesis to GDS, six threads |
+| `make cluster-eco`, `make tile-eco` | the setup, hold and slew ECO on a routed level, as the flow variant `eco` |
+| `make tile-place tile-cts tile-grt tile-route tile-finish` | the tile on the cluster's hand-off views, eight threads |
+| `make views` | hand-off views of both levels from the final databases (`CLUSTER_FINAL`, `TILE_FINAL`): GDS, LEF, Liberty at the slow, typical and fast corners each in its own session, netlist, SPEF and the SDC of each mode as read on the layout |
 | `make cluster-landings`, `make tile-bumps` | the feed points that the sign-off configurations include |
-| `signoff run signoff/plover_cluster.toml`, then `signoff/plover_tile.toml` | sign-off of each level |
-| `make flat-timing` | flat timing of the tile with each cluster copy's netlist and parasitics, every mode and corner, stall legs against their budgets |
-| `make cluster-vt tile-vt`, `make tile-check`, `make cluster-scan-shift tile-scan-shift`, `make xcheck-netlist` | SLVT share, floorplan rules, scan shift through every chain, four-state reset check |
+| `signoff run signoff/plover_cluster.toml`, then `signoff/plover_tile.toml` | sign-off of each level (`-D variant=eco` for an ECO'd layout) |
+| `make flat-timing` | flat timing of the tile with each cluster copy's netlist and parasitics, every mode and corner, every register clocked, stall legs against their budgets |
+| `make cluster-vt tile-vt`, `make cluster-check tile-check`, `make cluster-scan-shift tile-scan-shift`, `make xcheck-netlist` | SLVT share, floorplan rules with their bad cases, scan shift through every chain, four-state reset check |
+| `make cluster-bist tile-bist` | memory BIST on the final netlists, started and read through the ring, with stuck-bit runs |
 | `make ir-maps` | IR maps from each level's sign-off run into `runs/` |
+| `flow/lib/ir_trial.tcl` | static IR of a grid on a placed or routed database at the workload's power, used to judge grids before routing (`runs/power_grid.rst`) |
 
 `build/` is a scratch folder; nothing under it is committed.
 
