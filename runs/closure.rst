@@ -61,3 +61,13 @@ buffer's net, the pin buffer's own output included, so each repeater's input
 was left undriven and its output had two drivers. The repeater now takes
 only the loads, and the tree stage stops unless each straight run has one
 driver and one load. The tile was rebuilt from the tree.
+
+Both levels then took their global route without repair. The cluster's
+route (c11, six threads) ended with no router violation in 1 h 21 min, and
+its extracted timing read setup -49.3 ps (TNS -1,380 ps, 75 endpoints) and
+hold -29.5 ps at FF (69 endpoints), to be repaired by the ECO stage. The
+tile's global route without repair (t6, flow variant ``quick``, copied into
+the base like the cluster's) ended with no overflow after 37 extra
+iterations (2,844 s). It read setup -48.9 ps, all on the result streamer's
+return registers behind ``out_axis_tready``, and hold -68.7 ps at FF (TNS
+-1,280 ps).

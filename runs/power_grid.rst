@@ -77,7 +77,10 @@ landing pitch is not the cause.
 
 The cluster's grid now has M5 pairs every 2.7 um (commit 3306de8). Its
 landings stay at 25 um, the widest spacing that the tile's floorplan check
-allows. Global route of run c10 with that grid had no overflow.
+allows. Global route of run c10 with that grid had no overflow. On the
+global-route database of run c11, with its own tree and placement and the s2
+power of each cell (193 new cells at their cell type's mean, 51.0 mW), the
+trial reads 0.44% on VDD and 0.44% on VSS.
 
 Tile
 ----
