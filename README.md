@@ -11,29 +11,32 @@ register ring. It is built in ASAP7 for 943 ps (1.06 GHz).
 
 ![Routed tile (run t5b): four clusters around the spine, weight SRAMs at its centre, neighbor list in the west column](runs/plover_tile_route.png)
 
-The design is **not signed off**. The last whole `signoff` runs on record
-are s2 (cluster) and t5s (tile, layout t5b). Since then both grids were
-derived from the current and rebuilt (IR trials 0.45% and 1.58% against the
-0.6% and 1.8% shares, `runs/power_grid.rst`), the tile's south-edge test
-pins were moved to the feet of the channel and the west column, and both
-levels were rebuilt from the floorplan (runs c10, c11 and t6,
-`runs/closure.rst`). RTL is frozen at commit f4031cc.
+The design is **not signed off**. Both grids were derived from the current
+and rebuilt, the tile's south-edge test pins moved to the feet of the channel
+and the west column, and both levels rebuilt from the floorplan by make
+(runs c11 and t6, `runs/closure.rst`). The cluster's whole sign-off run s3
+on its routed base passes IR (0.48% on both rails against its 0.6% share)
+and every other check but slack and electrical: global route no longer
+repairs, so setup (-49.3 ps), hold (-29.5 ps at FF) and 29 slew pins wait
+for the routed ECO (`make cluster-eco`). The tile's state is given under
+Closed and open. RTL is frozen at commit f4031cc.
 
 ## Targets
 
-Figures name their run in [runs/runs.rst](runs/runs.rst). The cluster runs
-c8 and s2 come from the scripts of commit 8f57a03; the tile runs t5b and t5s
-from commit 17b6dc9, with the one-off steps that its record gives. SRAM timing
-rests on the kit's typical-only abstract model.
+Figures name their run in [runs/runs.rst](runs/runs.rst) and the run
+records. Runs c11, s3 and t6 come from the scripts of the commit that first
+records them in `runs/closure.rst`; s2 and t5s from commits 8f57a03 and
+17b6dc9. SRAM timing and the SRAMs' IR currents rest on the kit's
+typical-only abstract model and are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | cluster met in every mode (s2); tile -58 ps on 17 scan-chain endpoints in func mode (t5s) | open |
-| hold at SS and FF | slack >= 0 | cluster -7.0 ps at FF on 7 endpoints (s2); tile -7.8 ps at FF in shift mode on 21 ring answer registers, -1.1 ps in func mode (t5s) | open |
-| static IR drop at 1.25x peak power | <= 3% per rail (0.6% cluster, 1.8% tile at 1x) | cluster 0.82% VDD, 0.94% VSS (s2, fed at the tile's landing points); tile 8.7% VDD, 7.0% VSS (t5s) | open |
+| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | cluster -49.3 ps on 75 endpoints before its ECO (s3); tile -48.9 ps at global route before its ECO (t6) | open |
+| hold at SS and FF | slack >= 0 | cluster -29.5 ps at FF on 69 endpoints before its ECO (s3); tile -68.7 ps at FF at global route before its ECO (t6) | open |
+| static IR drop at 1.25x peak power | <= 3% per rail (0.6% cluster, 1.8% tile at 1x) | cluster 0.48% VDD, 0.48% VSS (s3, at the tile's landing points); tile 1.58% VDD, 1.55% VSS on the placed t6 layout by the grid trial (`runs/power_grid.rst`) | cluster met; tile see Closed and open |
 | SLVT share | <= 35% of cells | cluster 11.5% routed, spine 4.6% at t5b's clock tree (`make cluster-vt tile-vt`) | met |
 | cluster utilization at RTL freeze | 54% | 54.0% (12,467.7 um² of cells and SRAMs on 23,090 um² of core at the freeze netlist) | met, outline derived in the specification |
-| channels between clusters | <= 12 um | 9.996 um (`make tile-check`, t5) | met |
+| channels between clusters | <= 12 um | 9.996 um (`make tile-check`, t6) | met |
 | gather latency, no bank conflict | <= 9 cycles | 7 | met (bench) |
 | workload, 16 points a cluster | <= 35,200 cycles | 34,934 | met (bench) |
 | cells | cluster 56,000, tile 30,000 | cluster 52,443 at synthesis, 56,727 routed; spine 18,493 at synthesis, 23,362 routed | within limits |
@@ -83,73 +86,66 @@ for `make ir-maps` only), Python 3 with docutils, and `rumur` for `make model`.
 
 Closed: the specification and interface manual; RTL freeze at commit f4031cc
 with the cluster outline derived at that netlist; the bench's runs passing
-under `signoff` at both levels, with coverage (99.7% of lines, 99.3% of
-branches) and mutants in CI; the Murphi models; constraints for all four
-modes at both levels; the tile's clock-domain crossings, listed after run
-t5s and passing in a crossings-only run on the same layout;
-scan stitched by location (8 chains of 774 to 775 flops a cluster, 7 of 570
-to 571 in the top's core domain, one of 270 in the ring domain) and shifted
-through every chain of both final netlists (`make cluster-scan-shift
-tile-scan-shift`, 29,059 flops in 40 chains); both levels routed to GDS with
-equivalence, gate-level bench, LVS trace, routing and power passing in
-`signoff` (runs s2 and t5s); the hand-off views of both levels (GDS, LEF,
-Liberty at the slow, typical and fast corners each written in its own
-session, netlist, SPEF, and for the tile the SDC of each mode as read on the
-layout). The tile's views of t5b were written by the commands of `make
-tile-views` run by hand, since the tree script changed after t5b and make
-would rebuild from the tree.
+under `signoff` at both levels, with coverage and mutants in CI; the Murphi
+models; constraints for all four modes at both levels; scan stitched by
+location (8 chains a cluster, 7 in the top's core domain, one in the ring
+domain) and shifted through every chain of both final netlists of runs s2
+and t5s; memory BIST on those netlists through the ring, all 19 SRAMs
+passing and every stuck bit found (`runs/bist.rst`); the four-state reset
+check; flat timing that clocks every register in every mode; `make signoff`
+and `make views`; the integration manual (`doc/integration.rst`).
 
-The four-state reset check passes on both final netlists of runs s2 and t5s
-(`make xcheck-netlist` with `XCHECK_NETLIST` set to the two sign-off
-netlists). It leaves `scan_out` out, because outside shift mode that port
-shows the last flop of each chain and carries no defined value, and it names
-the port and counts its unknown samples in its log (499 of 499 after reset,
-since the chains end on flops without reset). Every other output is known.
+Power grids. Both were derived from the current in the specification and
+judged by trials on placed and routed databases before routing
+(`runs/power_grid.rst`), and the derivation was reviewed (design review rows
+R15 to R17). The cluster's M5 pairs are now 2.7 um apart, and its sign-off
+run s3 reads 0.48% on VDD and 0.48% on VSS against its 0.6% share, fed at the
+tile's landing points. The tile's M8 and M9 carry 1.9 um pairs every 6 um,
+M7 pairs stand on the clusters' centre columns, and the bumps alternate in
+rows and columns. The trial on the placed t6 layout reads 1.58% and 1.55%
+against the 1.8% share.
 
-Every run of the bench drives random `scan_in` in every cycle and fails if
-`scan_en` rises, which the false paths from `scan_in` and to `scan_out` in
-func and mbist rest on. Both checks were seen to fail on a bad input. A copy
-of the bench that pulses `scan_en` for 1 ns fails the workload run, and a
-copy of the RTL that feeds `scan_in[0]` into each cluster's multiplier
-register fails it too, while the bench with `scan_in` held at 0 passes it.
+South-edge test pins. The ring, test controls and the chains of the east
+clusters enter at the foot of the channel, and the chains of the west
+clusters and the top at the foot of the west column, each chain pin with a
+buffer beside it and a repeater where the channel or column meets the spine.
+`make tile-check` holds every south pin there, and its bad case (a pin under
+a cluster) fails it. `scan_in` and `scan_out` are false paths in func and
+mbist, because `scan_en` is held low there; the specification says so, and
+every run of the bench drives random `scan_in` and fails if `scan_en` rises.
+A copy of the bench that pulses `scan_en` fails, and so does a copy of the
+RTL that feeds `scan_in[0]` into a multiplier register.
 
-CI (`.ci/run`) passed at commit 39f5caf in 22 minutes 39 seconds on 15 cores,
-against an aim of 20. It now runs the tile's synthesis and `--early` run beside
-the cluster's synthesis and placement, and the other jobs at a lower priority.
-On the tree of commit 3306de8 with that change it passed in 21 minutes 25
-seconds on the same 15 cores, while other jobs kept the load average near 8.
-The cluster's synthesis and placement (1,126 s) and its `--early` run (157 s)
-are now the whole critical path, and the aim is not met yet.
+Four-state check. `make xcheck-netlist` passes on the final netlists of s2
+and t5s. It leaves `scan_out` out, since outside shift mode that port shows
+the last flop of each chain, and it names the port and counts its unknown
+samples in its log. Every other output is known.
+
+Flat timing. In the test modes the flat session reached only 5,366 register
+clock pins, because the kit's ICG passes no rising edge in OpenSTA once its
+SE is held at 1. The script now holds `scan_en` at the scan flops and leaves
+the gates' SE free, and fails unless every register is clocked: 29,084 of
+29,084 in every mode and corner on the s2 and t5s netlists. The stall path's
+whole slack binds (33.7 ps at SS); the enable leg (382 ps against its 283 ps
+share) is reported, not failed, as the specification now states. The flow's
+shift-mode hold repair uses the same hold on `scan_en`.
+
+CI (`.ci/run`) runs the tile's synthesis and `--early` run beside the
+cluster's synthesis and placement, which takes eight threads. It passed in
+21 minutes 25 seconds on the tree of commit 3306de8 with the machine's load
+near 8, and in 30 minutes on the tree of commit e6fc083 while both levels'
+routes ran beside it, so the 20-minute aim is not shown.
 
 Open, each with its figure in `signoff/pending` and the run records:
 
-- Cluster hold at FF (-7.0 ps, 7 endpoints) and four pins over the slew
-  limit. The scripted ECO (`make cluster-eco`) repairs both on the routed
-  database, but its detailed route stopped twice on a pin without an access
-  point (DRT-1231, run c9); the routed base stands.
-- IR drop at both levels. The cluster reads 0.82% and 0.94% against its
-  0.6% share, worst at large clock buffers (`runs/plover_cluster_ir_*.png`),
-  so its grid needs more metal below M6. The tile reads 8.7% and 7.0%
-  against 1.8%, worst at the clusters' supply pins, and its map
-  (`runs/plover_tile_ir_*.png`) shows the drop rising from the spine's ends to
-  its centre, so neither the clusters' 49.7 mW each nor the spine is fed well
-  from the bumps above them. Both mean a new floorplan and route.
-- The functional-mode timing of the 32 chains through the clusters (worst
-  -58 ps), and the slew of their scan input wires, which run about 150 um
-  over a cluster on M7 from a port under it (up to 748 ps at the port
-  buffer against 320 ps).
-- Clock-pin slew at typical over 60 ps on two pins of the weight BIST, and
-  one port register 52 ps from the mean against 47 ps (t5s).
-- Flat timing (`make flat-timing`, both levels' sign-off netlists with each
-  cluster copy's parasitics) fails. In func mode at SS it reads setup
-  -65.2 ps on the chain from `scan_in[5]` into cluster 0 and hold -0.9 ps at
-  an input-stream register. The stall path meets with 33.7 to 437.5 ps of
-  slack. Its request leg (99 to 103 ps of 141 ps) and spread (107 to 185 ps
-  of 189 ps) are within budget; the enable leg inside each cluster takes
-  382 ps against its 283 ps share, paid from the 35% that the plan leaves for
-  the gate's setup and early clock.
-- The ECO's retry reads the failing pin from the error text, which holds
-  only the message ID, so it never runs.
+- Cluster slack and slew. Global route no longer repairs, because the
+  incremental route after its hold buffers ran for 39 and 66 minutes (c10,
+  c11). Run s3 on the routed base reads setup -49.3 ps on 75 endpoints, hold
+  -29.5 ps at FF and 29 pins over the slew limit (worst 388 ps). The routed
+  ECO (`make cluster-eco`, new cells a site apart so that neighbouring scan
+  flops keep their pin access) repairs setup, hold and slew; see
+  `runs/closure.rst` for how far it got.
+- The tile. See `runs/closure.rst` for its route and sign-off run t6s.
 - The SDC sets no slew limit on clock paths, so the clock-path slew script
   that such a limit calls for is not written.
 
