@@ -200,7 +200,7 @@ figure here is an estimate until sign-off.
      - stray port buffers in the channel
    * - t5b
      - tile
-     - T5BCOMMIT
+     - 17b6dc9 with the one-off steps of its record
      - global route
      - -11.5
      - -24.9
@@ -228,10 +228,51 @@ figure here is an estimate until sign-off.
      - 0
      - 3 V1.S.2 markers
      - IR 8.7% VDD, 7.0% VSS
+   * - c10
+     - cluster
+     - 3306de8
+     - global route, stopped
+     - +0.3 (tree)
+     - 0 (tree)
+     - tree: FF +0.7
+     - 0
+     - not run
+     - incremental route after 2,900 hold buffers not ended in 66 min
+   * - c11
+     - cluster
+     - 20eafdb
+     - routed
+     - -49.3
+     - -1,380
+     - FF -29.5 (69 endpoints)
+     - 0
+     - 0 router violations
+     - 56,163 cells, SLVT 11.5%
+   * - s3
+     - cluster
+     - c11, configuration of b2dcec2
+     - sign-off
+     - -49.3
+     - not kept
+     - FF -29.5
+     - 0
+     - 0 router violations
+     - IR 0.48% VDD, 0.48% VSS; power 49.7 mW
+   * - t6
+     - tile
+     - e6fc083
+     - routed
+     - -48.9 (global route)
+     - -647.5 (global route)
+     - FF -68.7 (global route)
+     - 0
+     - 0 router violations
+     - IR trial 1.58% VDD, 1.55% VSS placed
 
 Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2),
 ``cluster_cts.rst`` (c5, c6), ``cluster_route.rst`` (c7 to c9, s1, s2) and
-``tile_route.rst`` (t3 to t5b, t4s, t5s). Run t3 was a first trial of the tile's
+``tile_route.rst`` (t3 to t5b, t4s, t5s), ``power_grid.rst`` (grid trials)
+and ``closure.rst`` (c10, c11, s3, t6 and its sign-off). Run t3 was a first trial of the tile's
 tree; its miss came from the same two causes that t4 shows.
 The layout pictures are ``plover_cluster_place.png`` (c2),
 ``plover_tile_place.png`` (t1), ``plover_cluster_route.png`` (c8) and
