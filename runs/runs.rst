@@ -276,6 +276,6 @@ and ``closure.rst`` (c10, c11, s3, t6 and its sign-off). Run t3 was a first tria
 tree; its miss came from the same two causes that t4 shows.
 The layout pictures are ``plover_cluster_place.png`` (c2),
 ``plover_tile_place.png`` (t1), ``plover_cluster_route.png`` (c8) and
-``plover_tile_route.png`` (t5b); the IR
+``plover_tile_route.png`` (t6); the IR
 maps ``plover_cluster_ir_VDD.png`` and ``plover_cluster_ir_VSS.png`` are drawn
 from s2 by ``make ir-maps``.

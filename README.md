@@ -9,7 +9,7 @@ feature bank of four 256x128 SRAMs, run in lockstep around a spine that holds
 the weight SRAMs, the neighbor list, the gather crossbar, the streams and the
 register ring. It is built in ASAP7 for 943 ps (1.06 GHz).
 
-![Routed tile (run t5b): four clusters around the spine, weight SRAMs at its centre, neighbor list in the west column](runs/plover_tile_route.png)
+![Routed tile (run t6): four clusters around the spine, weight SRAMs at its centre, neighbor list in the west column, the chip's reserved M7 bands in dark red, test wires down the channel and the west column](runs/plover_tile_route.png)
 
 The design is **not signed off**. Both grids were derived from the current
 and rebuilt, the tile's south-edge test pins moved to the feet of the channel
