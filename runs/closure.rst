@@ -71,3 +71,42 @@ the base like the cluster's) ended with no overflow after 37 extra
 iterations (2,844 s). It read setup -48.9 ps, all on the result streamer's
 return registers behind ``out_axis_tready``, and hold -68.7 ps at FF (TNS
 -1,280 ps).
+
+Cluster sign-off s3
+-------------------
+
+The whole run on the routed c11 base (``signoff run
+signoff/plover_cluster.toml --record``) passed 26 checks, DRC, the LVS trace,
+routing, power (49.7 mW) and gate-level simulation among them. IR now meets
+its share:
+
+::
+
+   Percentage drop  : 0.48 %      (VDD)
+   Percentage drop  : 0.48 %      (VSS)
+
+against 0.82% and 0.94% in s2, fed at the same 168 landing points a rail
+(``make cluster-landings`` rebuilt them unchanged). The ``ir`` check still
+failed only because the two pending rows for it had nothing left to excuse.
+Slack and electrical fail as the route left them: setup -49.3 ps at SS on 75
+endpoints (``u_array.accumulate_first`` into the accumulators), hold
+-29.5 ps at FF on 69 endpoints and -19.2 ps at TT, 29 pins over the slew
+limit at SS (worst ``scan_output_6/A`` 388 ps) and three clock-gate enables
+at TT up to 327 ps. SLVT is 11.5% of 56,163 cells (``make cluster-vt``).
+
+The routed ECO (``make cluster-eco``) first failed on RSZ-0089, since the
+script had not read the platform's wire resistances, which setup repair
+needs. With them it resized and inserted 395 cells (355 hold buffers) and
+found no endpoint under 0 ps on its estimates, and its detailed route of the
+2,377 nets on and beside them was still running at the end of the session.
+
+Tile t6
+-------
+
+The tile's detailed route (eight threads) ended with no violation after
+three optimization and two guide iterations (7,802, 1,169, 787, 41, 9, 0).
+Its final report reads setup -12.9 ps at SS (the result streamer's return
+registers) and hold -68.9 ps at FF (TNS -1,360 ps), which the tile's ECO
+(``make tile-eco``) has not yet repaired. SLVT is 3.9% of 25,899 cells
+(``make tile-vt``). The route picture shows every test wire down the channel
+or the west column and none over a cluster.
