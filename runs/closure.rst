@@ -110,3 +110,56 @@ registers) and hold -68.9 ps at FF (TNS -1,360 ps), which the tile's ECO
 (``make tile-eco``) has not yet repaired. SLVT is 3.9% of 25,899 cells
 (``make tile-vt``). The route picture shows every test wire down the channel
 or the west column and none over a cluster.
+
+Tile sign-off t6s
+-----------------
+
+The tile was signed off in two runs of its own: every check but DRC and the
+bench's (``--only`` with the rest, run t6s, 1,273 s of checks) and DRC alone
+(run t6d). Run t6s passed 18 checks, LVS trace, routing, power (230.9 mW),
+equivalence and gate-level simulation among them. IR meets the tile's share,
+as the grid trial predicted to the hundredth:
+
+::
+
+   Worstcase IR drop: 1.11e-02 V   Percentage drop  : 1.58 %   (VDD)
+   Worstcase IR drop: 1.08e-02 V   Percentage drop  : 1.55 %   (VSS)
+
+against 8.71% and 7.01% in t5s (maps ``runs/plover_tile_ir_*.png``); the
+``ir`` check failed only on its stale pending row. Open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - t5s
+     - t6s
+   * - slack
+     - setup -58.3 ps (scan chains in func), hold -7.8 ps at FF in shift
+     - setup -31.2 ps (8 endpoints behind ``out_axis_tready``), hold
+       -68.9 ps at FF (164 endpoints), no repair after global route
+   * - electrical
+     - 107 slew pins, worst 748 ps on the scan inputs over the clusters
+     - 159 slew pins, worst 856 ps (``u_crossbar.gd_data[430]/SI``); none
+       on the test wires
+   * - clocks
+     - clock-pin slew 64.7 ps at TT, one port register over
+     - clock-pin slew 128 ps at TT on 12 crossbar flops, 35 port registers
+       up to 75.6 ps from the mean
+   * - ir
+     - 8.71% VDD, 7.01% VSS
+     - 1.58% VDD, 1.55% VSS (met)
+   * - crossings
+     - pass
+     - ``scan_in`` unclocked in func and mbist; a static entry with its
+       reason passes in the crossings-only run t6x
+   * - macros
+     - pass
+     - the tile was built on c8's cluster abstract, whose obstructions differ
+       from c11's in 10 layers
+
+The goals errored because t6s left the bench out; both goals are met in the
+bench. Not run in this session: the tile's ECO, a whole tile run with the
+bench and DRC together, ``--record`` for the tile, flat timing, scan shift,
+BIST and the four-state check on the new final netlists, and the cluster's
+ECO sign-off (its detailed route had not ended).

@@ -62,6 +62,16 @@ scheme = "synchroniser"
 from = ["ports_open", "u_core_registers.cross_ack", "u_ring_node.cross_req"]
 reason = "single-bit levels of the handshake and the core's ready state, each through a two-stage synchronizer in the other domain"
 
+# in func and mbist scan_en is held low, so the scan inputs that the constraints leave unclocked there reach only the
+# clusters' scan pins, whose flops select their functional inputs; every bench run drives them at random and checks
+# that scan_en stays low
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_cluster_*.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan_in is ignored while scan_en is held low; the bench drives it at random in every functional run"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

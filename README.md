@@ -14,12 +14,13 @@ register ring. It is built in ASAP7 for 943 ps (1.06 GHz).
 The design is **not signed off**. Both grids were derived from the current
 and rebuilt, the tile's south-edge test pins moved to the feet of the channel
 and the west column, and both levels rebuilt from the floorplan by make
-(runs c11 and t6, `runs/closure.rst`). The cluster's whole sign-off run s3
-on its routed base passes IR (0.48% on both rails against its 0.6% share)
-and every other check but slack and electrical: global route no longer
-repairs, so setup (-49.3 ps), hold (-29.5 ps at FF) and 29 slew pins wait
-for the routed ECO (`make cluster-eco`). The tile's state is given under
-Closed and open. RTL is frozen at commit f4031cc.
+(runs c11 and t6, `runs/closure.rst`). IR now meets both shares: the cluster
+reads 0.48% on both rails against 0.6% (sign-off run s3) and the tile 1.58%
+on VDD and 1.55% on VSS against 1.8% (run t6s). Global route no longer
+repairs at either level, because its incremental routes after the repair ran
+for over half an hour, so setup, hold and slew wait for the routed ECOs:
+cluster setup -49.3 ps and hold -29.5 ps at FF (s3), tile setup -31.2 ps
+and hold -68.9 ps at FF (t6s). RTL is frozen at commit f4031cc.
 
 ## Targets
 
@@ -31,15 +32,15 @@ typical-only abstract model and are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | cluster -49.3 ps on 75 endpoints before its ECO (s3); tile -48.9 ps at global route before its ECO (t6) | open |
-| hold at SS and FF | slack >= 0 | cluster -29.5 ps at FF on 69 endpoints before its ECO (s3); tile -68.7 ps at FF at global route before its ECO (t6) | open |
-| static IR drop at 1.25x peak power | <= 3% per rail (0.6% cluster, 1.8% tile at 1x) | cluster 0.48% VDD, 0.48% VSS (s3, at the tile's landing points); tile 1.58% VDD, 1.55% VSS on the placed t6 layout by the grid trial (`runs/power_grid.rst`) | cluster met; tile see Closed and open |
-| SLVT share | <= 35% of cells | cluster 11.5% routed, spine 4.6% at t5b's clock tree (`make cluster-vt tile-vt`) | met |
+| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | cluster -49.3 ps on 75 endpoints before its ECO (s3); tile -31.2 ps on 8 endpoints before its ECO (t6s) | open |
+| hold at SS and FF | slack >= 0 | cluster -29.5 ps at FF on 69 endpoints (s3); tile -68.9 ps at FF on 164 endpoints (t6s), both before their ECOs | open |
+| static IR drop at 1.25x peak power | <= 3% per rail (0.6% cluster, 1.8% tile at 1x) | cluster 0.48% VDD, 0.48% VSS (s3, at the tile's landing points); tile 1.58% VDD, 1.55% VSS (t6s, at the bumps) | met at both levels |
+| SLVT share | <= 35% of cells | cluster 11.5% of 56,163 (c11), spine 3.9% of 25,899 (t6) (`make cluster-vt tile-vt`) | met |
 | cluster utilization at RTL freeze | 54% | 54.0% (12,467.7 um² of cells and SRAMs on 23,090 um² of core at the freeze netlist) | met, outline derived in the specification |
 | channels between clusters | <= 12 um | 9.996 um (`make tile-check`, t6) | met |
 | gather latency, no bank conflict | <= 9 cycles | 7 | met (bench) |
 | workload, 16 points a cluster | <= 35,200 cycles | 34,934 | met (bench) |
-| cells | cluster 56,000, tile 30,000 | cluster 52,443 at synthesis, 56,727 routed; spine 18,493 at synthesis, 23,362 routed | within limits |
+| cells | cluster 56,000, tile 30,000 | cluster 52,443 at synthesis, 56,163 routed (c11); spine 18,493 at synthesis, 25,899 routed (t6) | within limits |
 
 ## Using it
 
@@ -143,9 +144,22 @@ Open, each with its figure in `signoff/pending` and the run records:
   c11). Run s3 on the routed base reads setup -49.3 ps on 75 endpoints, hold
   -29.5 ps at FF and 29 pins over the slew limit (worst 388 ps). The routed
   ECO (`make cluster-eco`, new cells a site apart so that neighbouring scan
-  flops keep their pin access) repairs setup, hold and slew; see
-  `runs/closure.rst` for how far it got.
-- The tile. See `runs/closure.rst` for its route and sign-off run t6s.
+  flops keep their pin access) repairs setup, hold and slew. Its repair found
+  no endpoint under 0 ps on its estimates (355 hold buffers, 395 cells
+  changed), but its detailed route had not ended at the end of the session.
+- Tile slack, slew and clocks (t6s): setup -31.2 ps behind
+  `out_axis_tready`, hold -68.9 ps at FF on 164 endpoints, 159 slew pins
+  (worst 856 ps), clock-pin slew 128 ps at typical on 12 crossbar flops and
+  35 port registers over the skew limit. `make tile-eco` repairs setup, hold
+  and slew on the routed tile and has not been run.
+- The tile was built on the cluster abstract of c8, whose obstructions differ
+  from c11's (`macros` in t6s); it must be rebuilt on the c11 views.
+- Not run on the new layouts: a whole tile run with the bench and DRC
+  together and `--record`, flat timing, scan shift, BIST and the four-state
+  check on the final netlists, and `make signoff` from a clean checkout.
+  Their last figures are those of s2 and t5s above.
+- The grid review's row R15 predicted 2.1% at the tile's cluster pins; the
+  sign-off engine reads 1.58%, so the margin rests on its model.
 - The SDC sets no slew limit on clock paths, so the clock-path slew script
   that such a limit calls for is not written.
 
