@@ -33,7 +33,7 @@ Outline
    * - channel between the clusters
      - x 188.19 to 198.186 (9.996 um)
 
-The values are those of layout t5b. The outline follows the cluster abstract,
+The values are those of layouts t5b and t6, which share the outline. The outline follows the cluster abstract,
 so a change of the cluster's size moves every figure in this table.
 
 Pins
@@ -41,7 +41,7 @@ Pins
 
 All signal pins are on the west and south edges.
 
-.. list-table:: Pins of layout t5b
+.. list-table:: Pins of layout t6
    :header-rows: 1
    :widths: 10 8 42 40
 
@@ -53,38 +53,34 @@ All signal pins are on the west and south edges.
      - M6
      - ``clk``, ``rst_n``, ``in_axis_*``, ``out_axis_*``, ``nbr_*`` (312
        pins)
-     - y 179.792 to 219.6, level with the spine
+     - level with the spine
    * - south
      - M5
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
        ``scan_clk``
-     - x 189.276 to 192.732, at the foot of the channel
+     - x 188.700 to 192.156, at the foot of the channel
    * - south
      - M3
      - ``test_mode``, ``scan_en``
-     - x 189.261 and 189.333
+     - x 188.757 and 188.829
    * - south
      - M3
-     - ``scan_in`` and ``scan_out`` of chains 0 to 7 and 16 to 23
-     - x 60.309 to 62.541, under cluster 2
-   * - south
-     - M3
-     - ``scan_in`` and ``scan_out`` of chains 8 to 15 and 24 to 31
-     - x 319.509 to 321.741, under cluster 3
-   * - south
-     - M3
-     - ``scan_in`` of chains 32 to 39
-     - x 2.133 to 2.637
+     - ``scan_in`` and ``scan_out`` of chains 8 to 15 and 24 to 31 (clusters
+       1 and 3)
+     - x 195.453 to 197.685, at the foot of the channel
    * - south
      - M5
-     - ``scan_out`` of chains 32 to 39
-     - x 28.38 to 29.052
+     - ``scan_in`` and ``scan_out`` of chains 0 to 7 and 16 to 23 (clusters
+       0 and 2)
+     - x 25.308 to 29.052, at the foot of the west column
+   * - south
+     - M3, M5
+     - ``scan_in`` and ``scan_out`` of chains 32 to 39
+     - x 2.133 to 2.637 and 25.884 to 26.556, at the foot of the west column
 
-The ports of chains 0 to 31 stand under the south clusters' scan pins, and
-their wires run over those clusters on M7 to the spine. The current flow
-scripts place them at the foot of the channel (chains of clusters 1 and 3)
-and of the west column (chains of clusters 0 and 2), so that no tile wire
-crosses a cluster, and the next layout will have them there.
+No tile wire crosses a cluster. Each chain pin through a cluster has a
+buffer beside it and a repeater where the channel or the column meets the
+spine.
 
 Port budgets
 ^^^^^^^^^^^^
@@ -238,9 +234,10 @@ pins.
 
 The figures below are those of the current flow scripts for the tile's grid
 (its power grid and bump steps), with the setting that holds each where there
-is one. The grid is being reworked, so these numbers can change. Layout t5b
-was built with an earlier grid of one 1.6 um M9 strap under each bump column
-and 1.6 um M8 pairs every 25 um, and its IR figures belong to that grid.
+is one. Layout t6 was built with this grid, and its sign-off run t6s reads
+1.58% of drop on VDD and 1.55% on VSS at the workload's power. Layout t5b was
+built with an earlier grid of one 1.6 um M9 strap under each bump column and
+1.6 um M8 pairs every 25 um, and read 8.71% and 7.01%.
 
 .. list-table:: Tile grid and bumps
    :header-rows: 1

@@ -103,8 +103,9 @@ R15 to R17). The cluster's M5 pairs are now 2.7 um apart, and its sign-off
 run s3 reads 0.48% on VDD and 0.48% on VSS against its 0.6% share, fed at the
 tile's landing points. The tile's M8 and M9 carry 1.9 um pairs every 6 um,
 M7 pairs stand on the clusters' centre columns, and the bumps alternate in
-rows and columns. The trial on the placed t6 layout reads 1.58% and 1.55%
-against the 1.8% share.
+rows and columns. The tile's sign-off run t6s on the routed t6 layout reads
+1.58% on VDD and 1.55% on VSS against the 1.8% share, the trial's figures on
+the placed layout.
 
 South-edge test pins. The ring, test controls and the chains of the east
 clusters enter at the foot of the channel, and the chains of the west
