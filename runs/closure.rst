@@ -97,8 +97,21 @@ at TT up to 327 ps. SLVT is 11.5% of 56,163 cells (``make cluster-vt``).
 The routed ECO (``make cluster-eco``) first failed on RSZ-0089, since the
 script had not read the platform's wire resistances, which setup repair
 needs. With them it resized and inserted 395 cells (355 hold buffers) and
-found no endpoint under 0 ps on its estimates, and its detailed route of the
-2,377 nets on and beside them was still running at the end of the session.
+found no endpoint under 0 ps on its estimates. The detailed route of the
+2,377 nets on and beside them ended with no violation (4,568, 192, 137, 0)
+and no DRT-1231, the new cells standing a site apart from their neighbours.
+The ECO's final report (flow variant ``eco``, extracted, each corner read on
+its own) reads:
+
+::
+
+   setup slow wns     -0.1 ps  tns       -0.1 ps
+   hold  slow wns     13.2 ps  tns        0.0 ps
+   hold  fast wns     -2.7 ps  tns       -2.7 ps
+   failing endpoints at any corner: setup 1, hold 1
+
+Its sign-off run s4 (``-D variant=eco``, its own output folder) was started
+after it.
 
 Tile t6
 -------

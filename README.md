@@ -145,9 +145,10 @@ Open, each with its figure in `signoff/pending` and the run records:
   c11). Run s3 on the routed base reads setup -49.3 ps on 75 endpoints, hold
   -29.5 ps at FF and 29 pins over the slew limit (worst 388 ps). The routed
   ECO (`make cluster-eco`, new cells a site apart so that neighbouring scan
-  flops keep their pin access) repairs setup, hold and slew. Its repair found
-  no endpoint under 0 ps on its estimates (355 hold buffers, 395 cells
-  changed), but its detailed route had not ended at the end of the session.
+  flops keep their pin access) repairs setup, hold and slew. It changed 395
+  cells (355 hold buffers) and routed them with no violation, and its final
+  report reads setup -0.1 ps and hold -2.7 ps at FF, one endpoint each
+  (`runs/closure.rst`); the tile still uses the base's views.
 - Tile slack, slew and clocks (t6s): setup -31.2 ps behind
   `out_axis_tready`, hold -68.9 ps at FF on 164 endpoints, 159 slew pins
   (worst 856 ps), clock-pin slew 128 ps at typical on 12 crossbar flops and
