@@ -110,8 +110,11 @@ its own) reads:
    hold  fast wns     -2.7 ps  tns       -2.7 ps
    failing endpoints at any corner: setup 1, hold 1
 
-Its sign-off run s4 (``-D variant=eco``, its own output folder) was started
-after it.
+Its sign-off run s4 (``-D variant=eco``, its own output folder) passes
+electrical, with every slew pin of s3 repaired, and leaves setup -0.085 ps at
+SS on one endpoint (``u_array.accumulate_first`` into lane 23's accumulator)
+and hold -2.7 ps at FF on one (``u_requant``); its other checks had not ended
+when this record was written.
 
 Tile t6
 -------

@@ -32,8 +32,8 @@ typical-only abstract model and are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | cluster -49.3 ps on 75 endpoints before its ECO (s3); tile -31.2 ps on 8 endpoints before its ECO (t6s) | open |
-| hold at SS and FF | slack >= 0 | cluster -29.5 ps at FF on 69 endpoints (s3); tile -68.9 ps at FF on 164 endpoints (t6s), both before their ECOs | open |
+| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | cluster -0.085 ps on 1 endpoint after its ECO (s4), -49.3 ps before (s3); tile -31.2 ps on 8 endpoints before its ECO (t6s) | open |
+| hold at SS and FF | slack >= 0 | cluster -2.7 ps at FF on 1 endpoint after its ECO (s4), -29.5 ps before (s3); tile -68.9 ps at FF on 164 endpoints before its ECO (t6s) | open |
 | static IR drop at 1.25x peak power | <= 3% per rail (0.6% cluster, 1.8% tile at 1x) | cluster 0.48% VDD, 0.48% VSS (s3, at the tile's landing points); tile 1.58% VDD, 1.55% VSS (t6s, at the bumps) | met at both levels |
 | SLVT share | <= 35% of cells | cluster 11.5% of 56,163 (c11), spine 3.9% of 25,899 (t6) (`make cluster-vt tile-vt`) | met |
 | cluster utilization at RTL freeze | 54% | 54.0% (12,467.7 um² of cells and SRAMs on 23,090 um² of core at the freeze netlist) | met, outline derived in the specification |
@@ -146,9 +146,10 @@ Open, each with its figure in `signoff/pending` and the run records:
   -29.5 ps at FF and 29 pins over the slew limit (worst 388 ps). The routed
   ECO (`make cluster-eco`, new cells a site apart so that neighbouring scan
   flops keep their pin access) repairs setup, hold and slew. It changed 395
-  cells (355 hold buffers) and routed them with no violation, and its final
-  report reads setup -0.1 ps and hold -2.7 ps at FF, one endpoint each
-  (`runs/closure.rst`); the tile still uses the base's views.
+  cells (355 hold buffers) and routed them with no violation. Its sign-off
+  run s4 passes electrical and leaves setup -0.085 ps and hold -2.7 ps at
+  FF, one endpoint each (`runs/closure.rst`); the tile still uses the base's
+  views.
 - Tile slack, slew and clocks (t6s): setup -31.2 ps behind
   `out_axis_tready`, hold -68.9 ps at FF on 164 endpoints, 159 slew pins
   (worst 856 ps), clock-pin slew 128 ps at typical on 12 crossbar flops and
