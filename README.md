@@ -18,9 +18,12 @@ and the west column, and both levels rebuilt from the floorplan by make
 reads 0.48% on both rails against 0.6% (sign-off run s3) and the tile 1.58%
 on VDD and 1.55% on VSS against 1.8% (run t6s). Global route no longer
 repairs at either level, because its incremental routes after the repair ran
-for over half an hour, so setup, hold and slew wait for the routed ECOs:
-cluster setup -49.3 ps and hold -29.5 ps at FF (s3), tile setup -31.2 ps
-and hold -68.9 ps at FF (t6s). RTL is frozen at commit f4031cc.
+for over half an hour, so setup, hold and slew go to the routed ECOs. The
+cluster's ECO routed clean and left setup -0.085 ps and hold -2.7 ps at FF on
+one endpoint each (s4, from -49.3 and -29.5 ps). The tile's ECO has not been
+run: setup -31.2 ps and hold -68.9 ps at FF (t6s). RTL is frozen at commit
+f4031cc. The figures come from commits 20eafdb to 9d6dc6b, as named in the
+run records.
 
 ## Targets
 
