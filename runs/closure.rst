@@ -175,7 +175,9 @@ against 8.71% and 7.01% in t5s (maps ``runs/plover_tile_ir_*.png``); the
        from c11's in 10 layers
 
 The goals errored because t6s left the bench out; both goals are met in the
-bench. Not run in this session: the tile's ECO, a whole tile run with the
+bench. The DRC run t6d had not ended after 65 minutes, when the session
+closed, so the tile's DRC on layout t6 is not known. Run s4 read IR 0.48% on
+the ECO'd cluster too, and its remaining checks had not ended either. Not run in this session: the tile's ECO, a whole tile run with the
 bench and DRC together, ``--record`` for the tile, flat timing, scan shift,
 BIST and the four-state check on the new final netlists, and the cluster's
 ECO sign-off (its detailed route had not ended).
