@@ -10,6 +10,7 @@ set margin $::env(ECO_HOLD_MARGIN)
 
 read_db $source_db
 set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(PLOVER_ROOT)/flow/lib/free_test_ports.tcl
