@@ -22,7 +22,7 @@ for over half an hour, so setup, hold and slew go to the routed ECOs. The
 cluster's ECO routed clean and left setup -0.085 ps and hold -2.7 ps at FF on
 one endpoint each (s4, from -49.3 and -29.5 ps). The tile's ECO has not been
 run: setup -31.2 ps and hold -68.9 ps at FF (t6s). RTL is frozen at commit
-f4031cc. The figures come from commits 20eafdb to 9d6dc6b, as named in the
+f4031cc. The figures come from the scripts of commits 20eafdb to e3c8019, as named in the
 run records.
 
 ## Targets
