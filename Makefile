@@ -225,10 +225,34 @@ $(CLUSTER_ECO5)/6_final.odb: $(CLUSTER_ECO5)/5_route.odb
 $(CLUSTER_ECO5_REPORTS)/6_final_func.rpt: $(CLUSTER_ECO5)/6_final.odb flow/plover_cluster/report_stage.tcl
 	$(CLUSTER_REPORT) FLOW_VARIANT=eco5 REPORT_STAGE=6_final REPORT_MODE=func RUN_LOG_NAME_STEM=6_final_report_func
 
-# Round 4 repaired the slew but its reroute took setup to -9.9 ps on 5 endpoints, so the final layout is round 3's,
-# which misses only the slew limit, by 2 ps at FF on eight pins (s6). One corner a session, since several loaded
-# give every view the slow clock-to-output.
-CLUSTER_FINAL = $(CLUSTER_ECO3)
+# sixth round, on the third: the far loads of the accumulate_first net, which are the pins over the slew limit at
+# FF, get a buffer of their own, so the driver and its wires stay as they are
+CLUSTER_ECO6 = $(CLUSTER_WORK)/results/asap7/plover_cluster/eco6
+CLUSTER_ECO6_REPORTS = $(CLUSTER_WORK)/reports/asap7/plover_cluster/eco6
+
+.PHONY: cluster-eco6
+cluster-eco6: $(CLUSTER_ECO6_REPORTS)/6_final_func.rpt
+
+$(CLUSTER_ECO6)/5_route.odb: $(CLUSTER_ECO3)/6_final.odb flow/lib/eco.tcl
+	mkdir -p $(CLUSTER_ECO6) $(CLUSTER_ECO6_REPORTS) $(CLUSTER_WORK)/logs/asap7/plover_cluster/eco6
+	cp $(CLUSTER_ECO3)/scan_chains.txt $(CLUSTER_ECO6)/scan_chains.txt
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco6 run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE_DB=$(CLUSTER_ECO3)/5_route.odb ECO_SOURCE_SPEF=$(CLUSTER_ECO3)/6_final.spef \
+	  ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(CLUSTER_ECO3_SETUP_MARGIN) ECO_SLEW_SPLIT_CORNERS=fast \
+	  ECO_NEIGHBOUR_PINS=$(ECO_NEIGHBOUR_PINS) \
+	  ECO_SDC=$(CURDIR)/constraints/plover_cluster.func.sdc ECO_ROUTE_SETTINGS=$(CURDIR)/flow/plover_cluster/global_route.tcl
+
+$(CLUSTER_ECO6)/6_final.odb: $(CLUSTER_ECO6)/5_route.odb
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco6 PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/lib/supply_connect.tcl do-finish
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco6 do-gds
+
+$(CLUSTER_ECO6_REPORTS)/6_final_func.rpt: $(CLUSTER_ECO6)/6_final.odb flow/plover_cluster/report_stage.tcl
+	$(CLUSTER_REPORT) FLOW_VARIANT=eco6 REPORT_STAGE=6_final REPORT_MODE=func RUN_LOG_NAME_STEM=6_final_report_func
+
+# Round 4 repaired the slew but its reroute took setup to -9.9 ps on 5 endpoints, and round 5's larger driver
+# rerouted the net into 21 pins over the limit (s9). Round 6 meets the slew limit with setup and hold kept (c17), so
+# the final layout is round 6's. One corner a session, since several loaded give every view the slow clock-to-output.
+CLUSTER_FINAL = $(CLUSTER_ECO6)
 CLUSTER_MODES = func shift capture mbist
 $(CLUSTER_VIEWS)/plover_cluster.lef: $(CLUSTER_FINAL)/6_final.odb flow/plover_cluster/views.tcl
 	mkdir -p $(CLUSTER_VIEWS)
@@ -382,7 +406,7 @@ $(TILE_ECO_TEST)/5_route.odb: $(TILE_RESULTS)/6_final.odb flow/lib/eco.tcl
 	cp $(TILE_RESULTS)/scan_chains.txt $(TILE_ECO_TEST)/scan_chains.txt
 	$(TILE_ORFS) FLOW_VARIANT=eco_test run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE_DB=$(TILE_RESULTS)/5_route.odb ECO_SOURCE_SPEF=$(TILE_RESULTS)/6_final.spef \
-	  ECO_HOLD_MARGIN=$(TILE_ECO_TEST_HOLD_MARGIN) ECO_NEIGHBOUR_PINS=$(ECO_NEIGHBOUR_PINS) \
+	  ECO_HOLD_MARGIN=$(TILE_ECO_TEST_HOLD_MARGIN) ECO_NEIGHBOUR_PINS=$(ECO_NEIGHBOUR_PINS) ECO_PLACEMENT_ESTIMATES=1 \
 	  ECO_SDC=$(CURDIR)/constraints/plover_tile.capture.sdc ECO_ROUTE_SETTINGS=$(CURDIR)/flow/plover_tile/global_route.tcl
 
 $(TILE_ECO_TEST)/6_final.odb: $(TILE_ECO_TEST)/5_route.odb
@@ -404,7 +428,7 @@ $(TILE_ECO)/5_route.odb: $(TILE_ECO_TEST)/6_final.odb flow/lib/eco.tcl flow/lib/
 	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE_DB=$(TILE_ECO_TEST)/5_route.odb ECO_SOURCE_SPEF=$(TILE_ECO_TEST)/6_final.spef \
 	  ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) ECO_NEIGHBOUR_PINS=$(ECO_NEIGHBOUR_PINS) \
-	  ECO_SLEW_CORNERS="slow fast" ECO_SDC=$(CURDIR)/constraints/plover_tile.func.sdc \
+	  ECO_SLEW_CORNERS="slow fast" ECO_PLACEMENT_ESTIMATES=1 ECO_SDC=$(CURDIR)/constraints/plover_tile.func.sdc \
 	  ECO_ROUTE_SETTINGS=$(CURDIR)/flow/plover_tile/global_route.tcl
 	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=5_5_net_names \
 	  NET_NAMES_DB=$(TILE_ECO)/5_route.odb

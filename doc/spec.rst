@@ -716,7 +716,10 @@ The chains are stitched after placement. The flops of a clock domain are cut
 by x into stripes of equal count, one chain a stripe, and each chain runs up
 the west half of its stripe and back down the east half, so that both of its
 ends lie near the scan ports on the south edge. In the cluster this gives
-chains of 775 flops (chain 7 has 774). A buffer stands at each ``scan_in``
+chains of 775 flops (chain 7 has 774). The top's ports stand at the foot of
+the west column, west of every top flop, so the top's flops are cut by y into
+bands instead, and each chain runs east along the lower half of its band and
+back west along the upper half, with both ends at the spine's west end. A buffer stands at each ``scan_in``
 and ``scan_out`` port, and ``scan_out`` is taken from the last flop's QN.
 
 The ASAP7 scan flop has only an inverted output, so the shift data inverts at

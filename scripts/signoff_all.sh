@@ -8,7 +8,7 @@ threads=${SIGNOFF_THREADS:-4}
 # the tile's levels check looks for the cluster's run in its default folder
 cluster_out=$(realpath -m -s ${SIGNOFF_CLUSTER_OUT:-$build/signoff/plover_cluster})
 tile_out=$(realpath -m -s ${SIGNOFF_TILE_OUT:-$build/signoff/plover_tile})
-cluster_final=${CLUSTER_FINAL:-$PWD/$build/flow/plover_cluster/results/asap7/plover_cluster/eco3}
+cluster_final=${CLUSTER_FINAL:-$PWD/$build/flow/plover_cluster/results/asap7/plover_cluster/eco6}
 tile_final=${TILE_FINAL:-$PWD/$build/flow/plover_tile/results/asap7/plover_tile/eco}
 dry_run=0
 [ "${1:-}" = --dry-run ] && dry_run=1
@@ -89,6 +89,7 @@ case $(basename $cluster_final) in
   eco3) cluster_stages+=(cluster-eco cluster-eco2 cluster-eco3) ;;
   eco4) cluster_stages+=(cluster-eco cluster-eco2 cluster-eco3 cluster-eco4) ;;
   eco5) cluster_stages+=(cluster-eco cluster-eco2 cluster-eco3 cluster-eco5) ;;
+  eco6) cluster_stages+=(cluster-eco cluster-eco2 cluster-eco3 cluster-eco6) ;;
 esac
 cluster_stages+=(cluster-views cluster-landings)
 tile_stages=(tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-finish)

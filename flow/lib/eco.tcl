@@ -18,6 +18,13 @@ read_sdc $::env(ECO_SDC)
 source $::env(PLOVER_ROOT)/flow/lib/free_test_ports.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# With ECO_PLACEMENT_ESTIMATES, every net gets a placement estimate before the extracted parasitics replace it, so
+# that the nets which the repair creates are timed on their length. Without it they are timed on wire load models
+# (EST-0027), and the tile's round put a BUFx2 at either end of a 162 um run over a cluster (run t12s).
+if {[info exists ::env(ECO_PLACEMENT_ESTIMATES)]} {
+  estimate_parasitics -placement
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $source_spef
 }
@@ -112,6 +119,80 @@ if {[info exists ::env(ECO_SLEW_CORNERS)]} {
     utl::info FLW 932 "slew at $corner: $left pins over their limit after sizing"
   }
 }
+
+# Sizing the accumulate_first driver up (round 5) rerouted its 62-pin net and left 21 pins over the limit (run s9).
+# With ECO_SLEW_SPLIT_CORNERS, the loads of a net still over its limit at one of those corners that lie nearer the
+# over-limit pins than the driver move to a new buffer of the driver's flavor at their centre, so the driver
+# keeps a lighter net and the far group gets a short one.
+proc split_far_loads {corner} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach name [slew_violators $corner] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} continue
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $name
+  }
+  set count 0
+  dict for {net_name pin_names} $groups {
+    set net [$block findNet $net_name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 4} {
+      utl::warn FLW 934 "slew at $corner: net $net_name has no driver or too few loads to split"
+      continue
+    }
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set far_x 0
+    set far_y 0
+    foreach name $pin_names {
+      lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] - x y
+      set far_x [expr {$far_x + $x / double([llength $pin_names])}]
+      set far_y [expr {$far_y + $y / double([llength $pin_names])}]
+    }
+    set moved {}
+    set centre_x 0
+    set centre_y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] - x y
+      if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+        lappend moved $iterm
+        set centre_x [expr {$centre_x + $x}]
+        set centre_y [expr {$centre_y + $y}]
+      }
+    }
+    if {[llength $moved] == 0 || [llength $moved] == [llength $loads]} {
+      utl::warn FLW 935 "slew at $corner: no load group to split from net $net_name"
+      continue
+    }
+    regexp {_ASAP7_75t_(\w+)$} [[[$driver getInst] getMaster] getName] -> flavor
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavor] "slew_split_$count"]
+    set far_net [odb::dbNet_create $block "slew_split_net_$count"]
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    $buffer setLocation [expr {round($centre_x / [llength $moved])}] [expr {round($centre_y / [llength $moved])}]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells "slew_split_$count"]
+    utl::info FLW 936 "slew at $corner: [llength $moved] of [llength $loads] loads of $net_name moved to slew_split_$count"
+    incr count
+  }
+}
+if {[info exists ::env(ECO_SLEW_SPLIT_CORNERS)]} {
+  foreach corner $::env(ECO_SLEW_SPLIT_CORNERS) {
+    split_far_loads $corner
+  }
+}
+
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 hold_summary "after the repair, estimates on the changed nets"

@@ -84,6 +84,13 @@ if {[llength $unclocked]} {
   utl::error FLW 945 "[llength $unclocked] scan flops on no listed clock, e.g. [lindex $unclocked 0]"
 }
 
+# The clocks in SCAN_WEST_ENDS have their scan ports west of their flops, so their flops are cut by y into bands
+# instead, and each chain runs east along the lower half of its band and back west along the upper half. Cut by x,
+# the top's easternmost chain started 220 um east of its port, and its first and last nets crossed the south-west
+# cluster on M7 with no room for a repeater (606 ps of slew, run t12s).
+set west_ends [expr {[info exists ::env(SCAN_WEST_ENDS)] ? $::env(SCAN_WEST_ENDS) : {}}]
+set column_width 2.16
+
 # order and cut
 set chains {}
 foreach {clock first count entries} $domains {
@@ -91,16 +98,29 @@ foreach {clock first count entries} $domains {
   if {$total > $count * $chain_limit} {
     utl::error FLW 946 "$total flops on $clock do not fit $count chains of $chain_limit"
   }
-  set entries [lsort -real -index 1 $entries]
+  set across [expr {$clock in $west_ends}]
+  set entries [lsort -real -index [expr {$across ? 2 : 1}] $entries]
   set start 0
   for {set index 0} {$index < $count} {incr index} {
     set size [expr {$total / $count + ($index < $total % $count ? 1 : 0)}]
     set stripe [lrange $entries $start [expr {$start + $size - 1}]]
     incr start $size
     set half [expr {($size + 1) / 2}]
-    set order [concat \
-      [scan_serpentine [lrange $stripe 0 [expr {$half - 1}]] 1 $band_height] \
-      [scan_serpentine [lrange $stripe $half end] 0 $band_height]]
+    if {$across} {
+      # x and y swapped, so that the serpentine's rows become columns
+      set swapped {}
+      foreach entry $stripe {
+        lassign $entry inst x y
+        lappend swapped [list $inst $y $x]
+      }
+      set order [concat \
+        [scan_serpentine [lrange $swapped 0 [expr {$half - 1}]] 1 $column_width] \
+        [scan_serpentine [lrange $swapped $half end] 0 $column_width]]
+    } else {
+      set order [concat \
+        [scan_serpentine [lrange $stripe 0 [expr {$half - 1}]] 1 $band_height] \
+        [scan_serpentine [lrange $stripe $half end] 0 $band_height]]
+    }
     dict set chains [expr {$first + $index}] [list $clock $order]
   }
 }

@@ -35,6 +35,22 @@ if {[info exists ::env(VIEW_MODE)]} {
   set_clock_latency -source 0 [all_clocks]
 
   write_timing_model -library_name plover_cluster_$corner $views/plover_cluster_$corner.lib
+
+  # The model's setup and hold are scalars taken at an ideal input slew and its output tables end at 92.16 fF, and
+  # it names no limits, so the tile drove a weight pin at up to 588 ps of stage delay unseen (flat timing, run
+  # t12s). The pins get the kit cells' own 320 ps slew limit and the table's last load as limits.
+  set model [open $views/plover_cluster_$corner.lib]
+  set text [read $model]
+  close $model
+  set inputs [regsub -all {(\n +)direction : input;} $text "\\1direction : input;\\1max_transition : 320;" text]
+  set outputs [regsub -all {(\n +)direction : output;} $text "\\1direction : output;\\1max_capacitance : 92.16;" text]
+  if {$inputs == 0 || $outputs == 0} {
+    utl::error FLW 973 "no input or output pins found in the timing model"
+  }
+  set model [open $views/plover_cluster_$corner.lib w]
+  puts -nonewline $model $text
+  close $model
+  utl::info FLW 974 "limits on $inputs input and $outputs output pin groups of the $corner model"
   if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/plover_cluster.lef
   }

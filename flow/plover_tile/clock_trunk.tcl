@@ -20,6 +20,37 @@ proc trunk_buffer {block master name net_name input_net} {
   return $inst
 }
 
+# The trunks to the east cluster pair and to the spine's east half cross the weight srams on M5 and M6. Left to the
+# repair, the cluster trunk's last 150 um ran from one buffer west of them to the east pair's buffer, at 374 ps of
+# slew (run t12s), so each east branch gets a repeater on either side of the srams, in line with its buffer.
+proc trunk_feed {block master branch x_list} {
+  set y [lindex [[$branch findITerm A] getAvgXY] 2]
+  set number 1
+  foreach x $x_list {
+    set input_net [[$branch findITerm A] getNet]
+    set repeater [trunk_buffer $block $master "[$branch getName]_feed_$number" "[$branch getName]_feed_net_$number" \
+      $input_net]
+    [$branch findITerm A] disconnect
+    [$branch findITerm A] connect [[$repeater findITerm Y] getNet]
+    trunk_place $repeater $x $y
+    incr number
+  }
+}
+
+set weight_x_min ""
+set weight_x_max ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set box [$inst getBBox]
+  if {$weight_x_min eq "" || [$box xMin] < $weight_x_min} { set weight_x_min [$box xMin] }
+  if {$weight_x_max eq "" || [$box xMax] > $weight_x_max} { set weight_x_max [$box xMax] }
+}
+if {$weight_x_min eq ""} {
+  utl::error FLW 959 "no weight sram"
+}
+set feed_points [list [expr {$weight_x_min - round(3.0 * [$block getDbUnitsPerMicron])}] \
+  [expr {$weight_x_max + round(3.0 * [$block getDbUnitsPerMicron])}]]
+
 set core_mux [$block findInst u_core_clock_mux.u_select]
 if {$core_mux eq "NULL"} {
   utl::error FLW 986 "no core clock mux"
@@ -54,6 +85,9 @@ foreach side {west east} pair [list [lrange $cluster_pins 0 1] [lrange $cluster_
     incr y_sum $y
   }
   trunk_place $branch [expr {$x_sum / 2}] [expr {$y_sum / 2}]
+  if {$side eq "east"} {
+    trunk_feed $block $trunk_master $branch $feed_points
+  }
 }
 
 # spine branch: the rest of the root's sinks
@@ -146,17 +180,6 @@ utl::info FLW 958 "port branch: [llength $::port_register_names] of [dict size $
 # branch on both sides of them, whose wire detoured round the srams (59.6 um over its box, 246 ps of skew at SS
 # in trial t8). The spine branch is split at the srams' centre line into a west and an east tree, each with its
 # own root buffer fed from the spine root, and the two are balanced after the tree (clock_balance.tcl).
-set weight_x_min ""
-set weight_x_max ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-  set box [$inst getBBox]
-  if {$weight_x_min eq "" || [$box xMin] < $weight_x_min} { set weight_x_min [$box xMin] }
-  if {$weight_x_max eq "" || [$box xMax] > $weight_x_max} { set weight_x_max [$box xMax] }
-}
-if {$weight_x_min eq ""} {
-  utl::error FLW 959 "no weight sram"
-}
 set ::spine_split_x [expr {($weight_x_min + $weight_x_max) / 2}]
 
 set half_sums [dict create west {0 0 0} east {0 0 0}]
@@ -182,6 +205,9 @@ foreach side {west east} {
   }
   # each half's root stands at its pins' centre, so the one long wire is the root's input from the mux
   trunk_place $half_root [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+  if {$side eq "east"} {
+    trunk_feed $block $trunk_master $half_root $feed_points
+  }
   utl::info FLW 961 [format "spine %s tree: %d pins centred at %.1f %.1f um" $side $count \
     [ord::dbu_to_microns [expr {$x_sum / $count}]] [ord::dbu_to_microns [expr {$y_sum / $count}]]]
 }

@@ -82,10 +82,16 @@ export PRE_RESIZE_TCL = $(PLOVER_ROOT)/flow/lib/free_test_ports.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Routed nets across the spine's congested strips came out up to 1.35 times the slew that placement's estimate
+# had repaired to (run t12s: 430 ps on a crossbar read-data net, 337 ps on weight broadcast nets), so placement
+# repairs to 80% of each limit.
+export SLEW_MARGIN = 20
 
 # clock tree, after the stall or and the scan chains; chains 0 to 31 pass through the clusters
 export PLOVER_ROOT TILE_FLOW TILE_BUILD
 export SCAN_CHAINS = clk 32 7 ring_clk 39 1
+# the top's chain ports stand at the foot of the west column
+export SCAN_WEST_ENDS = clk ring_clk
 export CLUSTER_CHAINS = $(PLOVER_ROOT)/build/flow/plover_cluster/results/asap7/plover_cluster/base/scan_chains.txt
 export PRE_CTS_TCL = $(TILE_FLOW)/cts.tcl
 export POST_CTS_TCL = $(TILE_FLOW)/cts_repair.tcl

@@ -166,21 +166,33 @@ for {set chain 0} {$chain < 32} {incr chain} {
       lassign [buffer_net $block [$bterm getNet] $port_master "chain_port_$stem" 0 [$box xMin] [$box yMax]] - run
       buffer_net $block $run $port_master "chain_repeater_$stem" 0 [$box xMin] $repeater_y
     }
-    $run setDoNotTouch 1
+    set runs [list $run]
 
-    # one driver and one load on the straight run
-    set drivers 0
-    set loads 0
-    foreach iterm [$run getITerms] {
-      if {[$iterm isOutputSignal]} { incr drivers }
-      if {[$iterm isInputSignal]} { incr loads }
+    # The channel's runs are 150 um long, and two of them reached 336 ps of slew at SS with the repeater sized
+    # up to BUFx12 (run t12s), so they are cut in half.
+    if {!$west} {
+      set middle_y [expr {([$box yMax] + $repeater_y) / 2}]
+      lassign [buffer_net $block $run $port_master "chain_middle_$stem" $is_input [$box xMin] $middle_y] - inner
+      lappend runs $inner
     }
-    if {$drivers != 1 || $loads != 1} {
-      utl::error FLW 988 "[$run getName] has $drivers drivers and $loads loads, not one of each"
+
+    # one driver and one load on each straight run
+    foreach net $runs {
+      $net setDoNotTouch 1
+      set drivers 0
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { incr drivers }
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$drivers != 1 || $loads != 1} {
+        utl::error FLW 988 "[$net getName] has $drivers drivers and $loads loads, not one of each"
+      }
     }
   }
 }
-utl::info FLW 983 "chain pins: $removed placement buffers removed, a pin buffer and a repeater for each of 64 pins"
+utl::info FLW 983 "chain pins: $removed placement buffers removed, a pin buffer and a repeater for each of 64 pins, and a\
+  middle repeater on each of the 32 in the channel"
 source $::env(TILE_FLOW)/port_net_names.tcl
 
 # clock nets route on M4 to M7, so their estimate takes M5 in place of the platform's 51 ohm/um

@@ -32,7 +32,34 @@ dict for {name held} $::held_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect [$block findNet $best]
+  # The neighbor-list sram's clock pin stands at its north end, 72 um from the nearest leaf buffer, and on that leaf
+  # the far flops saw 79.5 ps of clock slew at typical against 60 ps (run t12s). An sram pin that far from its leaf
+  # gets a copy of the leaf's buffer beside it, fed from the leaf buffer's own input.
+  set leaf_net [$block findNet $best]
+  if {[[[$iterm getInst] getMaster] isBlock] && $best_distance > [ord::microns_to_dbu 30.0]} {
+    set buffer ""
+    foreach other [$leaf_net getITerms] {
+      if {[$other isOutputSignal]} {
+        set buffer [$other getInst]
+      }
+    }
+    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_sram"]
+    set copy_net [odb::dbNet_create $block "${best}_sram"]
+    if {$copy eq "NULL" || $copy_net eq "NULL"} {
+      utl::error FLW 989 "cannot create a leaf buffer copy for $name"
+    }
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    $iterm connect $copy_net
+    set master [$buffer getMaster]
+    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    utl::info FLW 985 "$name/$term on [$copy getName], a copy of [$buffer getName], which is\
+      [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+    continue
+  }
+  $iterm connect $leaf_net
   utl::info FLW 985 "$name/$term on $best, [format %.1f [ord::dbu_to_microns $best_distance]] um from its buffer"
 }
 
@@ -50,9 +77,9 @@ read_sdc $::env(TILE_SDC)
 source $::env(PLOVER_ROOT)/flow/lib/free_test_ports.tcl
 
 # The chains' port nets are new since placement's repair, and those to the north clusters' scan pins cross the spine.
-# The clusters' timing model gives their pins no slew limit, so the long nets are found by length instead, at the
-# length that the resizer takes for the fastest repeated wire.
-repair_design -max_wire_length 150 -verbose
+# They are repaired with placement's margin, and by length at the length that the resizer takes for the fastest
+# repeated wire.
+repair_design -max_wire_length 150 -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing_helper -setup
 repair_timing_helper -hold
 

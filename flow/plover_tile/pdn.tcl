@@ -38,7 +38,8 @@ if {[llength $clusters] != 2} {
 lassign $clusters west_centre east_centre
 set band_period [expr {$core_width / $::env(TILE_M7_BANDS)}]
 set centre_step [expr {fmod($east_centre - $west_centre, $band_period)}]
-set m7_width 0.7
+# 0.64 um is the deck's widest M7 (M7.W.2), which the 0.70 um straps broke in run t12s
+set m7_width 0.64
 set m7_pair 0.88
 foreach centre [list [expr {$west_centre - $core_x0}] [expr {$west_centre + $centre_step - $core_x0}]] {
   set m7_offset [expr {fmod($centre - $m7_pair / 2.0, $band_period)}]
