@@ -140,35 +140,69 @@ if {$unannotated > 0} {
   fail "$unannotated drivers of loaded nets without parasitics"
 }
 
-# worst slack between registers, the clusters' included
-foreach delay {max min} check {setup hold} {
-  set paths [find_timing_paths -from [all_registers] -to [all_registers] -path_delay $delay -group_path_count 1 \
-    -sort_by_slack]
-  if {![llength $paths]} {
-    fail "no $check path between registers"
-    continue
-  }
-  set slack [get_property [lindex $paths 0] slack]
-  set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
-  puts [format "%s %s %s worst slack %.1f ps between registers at %s" $mode $corner $check $slack $endpoint]
-  if {$slack < 0} {
-    fail [format "%s slack %.1f ps at %s" $check $slack $endpoint]
-    report_checks -from [all_registers] -to [all_registers] -path_delay $delay -format full_clock_expanded -digits 1
-  }
-}
-
 # Port paths are reported but not judged here. Their budgets count from a reference register whose clock arrival
 # is the mean, and in the flattened design that mean and its register come from the clusters' 22,000 flops, while
 # the tile's own sign-off and its hand-off constraints take them from the tile's registers with each cluster as one
-# clock pin (in run t12s, a cluster accumulator against u_crossbar.gd_data[457]).
-foreach delay {max min} check {setup hold} {
-  set paths [concat \
-    [find_timing_paths -from [all_inputs] -path_delay $delay -group_path_count 1 -sort_by_slack] \
-    [find_timing_paths -to [all_outputs] -path_delay $delay -group_path_count 1 -sort_by_slack]]
-  foreach path $paths {
-    puts [format "%s %s %s port path, not judged: slack %.1f ps from %s to %s" $mode $corner $check \
-      [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+# clock pin (in run t12s, a cluster accumulator against u_crossbar.gd_data[457]). A path with a port at either end
+# counts as a port path. Filtered searches (-from, -to lists) of the whole flat design ran for over 25 minutes, so
+# the worst paths are read endpoint by endpoint, and an endpoint whose worst path is a failing port path is searched
+# on its own for its register paths.
+# a search frees the paths of the one before it, so each path is read into a list of slack, startpoint and endpoint
+# at once
+proc path_list {args} {
+  set found {}
+  foreach path [find_timing_paths {*}$args] {
+    lappend found [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
       [get_full_name [get_property $path endpoint]]]
+  }
+  return $found
+}
+proc is_port_path {entry} {
+  lassign $entry slack start end
+  expr {![string match */* $start] || ![string match */* $end]}
+}
+set path_limit 2000
+foreach delay {max min} check {setup hold} {
+  set paths [path_list -path_delay $delay -group_path_count $path_limit -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    fail "no $check path"
+    continue
+  }
+  set worst ""
+  set port_reported 0
+  foreach entry $paths {
+    lassign $entry slack start end
+    if {![is_port_path $entry]} {
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst $entry
+      }
+      break
+    }
+    if {!$port_reported} {
+      puts [format "%s %s %s port path, not judged: slack %.1f ps from %s to %s" $mode $corner $check $slack $start $end]
+      set port_reported 1
+    }
+    if {$slack < 0 && [string match */* $end]} {
+      foreach other [path_list -to [get_pins $end] -path_delay $delay -group_path_count 50 -endpoint_path_count 50 \
+          -sort_by_slack] {
+        if {![is_port_path $other]} {
+          if {$worst eq "" || [lindex $other 0] < [lindex $worst 0]} {
+            set worst $other
+          }
+          break
+        }
+      }
+    }
+  }
+  if {$worst eq ""} {
+    fail "no $check path between registers among the $path_limit worst endpoints"
+    continue
+  }
+  lassign $worst slack start end
+  puts [format "%s %s %s worst slack %.1f ps between registers at %s" $mode $corner $check $slack $end]
+  if {$slack < 0} {
+    fail [format "%s slack %.1f ps at %s" $check $slack $end]
+    report_checks -path_delay $delay -from [get_pins $start] -to [get_pins $end] -format full_clock_expanded -digits 1
   }
 }
 
