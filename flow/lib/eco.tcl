@@ -172,6 +172,9 @@ proc split_far_loads {corner} {
       continue
     }
     regexp {_ASAP7_75t_(\w+)$} [[[$driver getInst] getMaster] getName] -> flavor
+    while {[$block findInst "slew_split_$count"] ne "NULL"} {
+      incr count
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavor] "slew_split_$count"]
     set far_net [odb::dbNet_create $block "slew_split_net_$count"]
     foreach iterm $moved {
