@@ -448,12 +448,32 @@ figure here is an estimate until sign-off.
      - 0
      - 60 M7.W.2, 1 V1.S.2
      - IR 1.58% VDD, 1.55% VSS; 15 slew pins; all modes and corners met
+   * - c17
+     - cluster
+     - 46973d2
+     - ECO round 6, on round 3
+     - +0.2
+     - 0
+     - FF +5.0
+     - 0
+     - 0 router violations
+     - 9 cells changed, 41 nets rerouted; 41 of the 62 loads of accumulate_first on a buffer of their own; the final layout
+   * - s10
+     - cluster
+     - 46973d2
+     - sign-off, round 6
+     - +1.6
+     - 0
+     - FF +5.0
+     - 0
+     - pass
+     - SIGNOFF PASS, 29 checks; worst slew 278.9 ps at FF; power 49.8 mW
 
 Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2),
 ``cluster_cts.rst`` (c5, c6), ``cluster_route.rst`` (c7 to c9, s1, s2),
 ``tile_route.rst`` (t3 to t5b, t4s, t5s), ``power_grid.rst`` (grid trials),
 ``closure.rst`` (c10, c11, s3, t6 and its sign-off), ``closure2.rst``
-(c12 to c14, s5 to s7, t7, t7s, t8) and ``closure3.rst`` (c15 and later). Run t3 was a first trial of the tile's
+(c12 to c14, s5 to s7, t7, t7s, t8), ``closure3.rst`` (c15 to t12s) and ``closure4.rst`` (c17 and later). Run t3 was a first trial of the tile's
 tree; its miss came from the same two causes that t4 shows.
 The layout pictures are ``plover_cluster_place.png`` (c2),
 ``plover_tile_place.png`` (t1), ``plover_cluster_route.png`` (c8) and
