@@ -99,7 +99,10 @@ every bank SRAM passes in the clean run, SRAM 2 alone fails with bit 5
 stuck, and BIST ended 2,562 cycles after the start (33 s wall). After the
 rebuild on a new machine, sign-off run s8 wrote the same netlist (md5
 a4a65f9bd03b), and ``make cluster-bist`` passed on it again with the scripts
-of commit 4abc7b4.
+of commit 4abc7b4. ECO round 6 is now the cluster's final layout, and ``make
+cluster-bist`` passed on the netlist of its sign-off run s10 (md5
+f079beef5b2c) with the scripts of commit dec1da1, with the same results and
+the same 2,562 cycles (16 s wall).
 
 Tile, layout t12
 ----------------

@@ -43,7 +43,7 @@ Round 6 is the cluster's final layout (``CLUSTER_FINAL``), and its views were
 written again, now with the pin limits below. The whole sign-off run s10
 (``signoff run signoff/plover_cluster.toml -D variant=eco6 -j 6 --record``)
 gives SIGNOFF PASS with all 29 checks passed, power 49.8 mW and the figures
-in ``runs/signoff.csv``. On the round 6 netlist (md5 ``f079beef5b2c``) the
+in ``runs/signoff.csv``. On the round 6 netlist (md5 ``f079beef5b2c``, scripts of commit dec1da1) the
 cluster's scan shift flushes all 8 chains (6,199 flops, 348 s) and its memory
 BIST passes clean and finds the stuck bit in SRAM 2.
 
@@ -137,3 +137,50 @@ Fixes for t13
   constraints take it from the tile's own registers
   (``u_crossbar.gd_data[457]``). The -13.6 ps and -27.5 ps on the
   ``in_axis_tdata`` paths were of this kind.
+
+Tile run t13
+------------
+
+Placement (``make tile-place``, 7.5 min) found 12 slew violations left for
+its final repair and inserted 448 buffers in them; the clock-tree stage
+(7.5 min) stitched the top's chains from the spine's west end (chain 38 now
+starts at ``u_neighbor_loader.port_wdata[27]``), placed the 32 middle
+repeaters and the four trunk repeaters, and gave the neighbor-list SRAM's
+clock pin its own copy of the leaf buffer, 71.0 um from the leaf's own.
+Tree-stage timing (func, SS): setup +27.4 ps, hold +23.0 ps SS and +13.2 ps
+FF; test modes hold +12.0 ps. On the placed database with its 0.64 um M7
+straps, ``flow/lib/ir_trial.tcl`` read 1.59% on VDD and 1.56% on VSS at the
+t12s workload's power (228.5 mW, 1,799 new cells at their type's mean).
+
+The first global route did not converge. From its 25th to its 40th pass it
+stood at about 100 overflowed edges, nearly all in the strips between the
+weight SRAMs and the clusters (y 150 to 158 um and 240 to 249 um, x 175 to
+210 um), where the clusters' pin groups meet. The strips held 248 buffers
+and inverters after placement against 135 in t12, and a trial placement with
+the 20% slew margin but without the cluster's pin limits held 138, so the
+new buffers come from the pin limits. The nets in overflow were mostly
+those buffers' nets and the weight broadcast (``slice_data``). The run was
+stopped at pass 41 and global route was started again with more tracks in
+the strips (``flow/plover_tile/global_route.tcl``: M2 and M5 at 90%, M4 at
+100%). That run came down to 18 edges over by one track after 50 passes::
+
+   congestion markers by pass: 236 (5), 227 (10), 258 (15), 292 (20), 190 (25), 155 (30), 51 (35), 21 (40), 18 (45)
+
+and stopped on its overflow. The third try, which left those edges to the
+detailed router (``-allow_congestion``), ran the same passes and stopped in
+its 48th on an error of the router itself::
+
+   [ERROR GRT-0183] Net gd_data\[166\]: heap underflow during 3D maze routing.
+
+The passes now end at 45, where the second try stood at 18 edges over by one
+track, and the fourth try runs with that setting.
+
+Reading the weight broadcast on the routed t12 layout with the new cluster
+models shows why the limits matter: 410 cluster pins were over 320 ps of
+slew at SS, up to 1,317 ps at ``u_cluster_0/wt_data[189]``, against 54 on
+placement estimates. Each weight bit leaves one register (the INVx3 driver
+of ``wt_data[189]`` stands at (215.2, 175.4) um, east of the SRAMs) for the
+same pin of all four clusters, whose pin groups sit at the inner corners on
+both sides of the channel, so every bit crosses the weight SRAMs' 36 um
+twice, in the strips or on M6 over the SRAMs, where the spine's other 980
+crossing nets run.

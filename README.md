@@ -63,7 +63,7 @@ for `make ir-maps` only), Python 3 with docutils, and `rumur` for `make model`.
 | `make model` | the Murphi models of the gather protocol and the stall (outside CI) |
 | `make signoff` | from a clean checkout, both levels to GDS (cluster, its ECO when chosen, its views and landings, then the tile), `signoff run` on each level and every own check below, with a table of verdicts; fails when any step does not pass (`SIGNOFF_ARGS=--dry-run` lists the steps) |
 | `make cluster-place cluster-cts cluster-grt cluster-route cluster-finish` | the cluster from synthesis to GDS, six threads |
-| `make cluster-eco`, `make cluster-eco2` to `cluster-eco5`, `make tile-eco` | the routed ECO (`flow/lib/eco.tcl`) as flow variants: the cluster's rounds, each on the round before (round 5 on round 3; round 3 is the cluster's final layout), and the tile's capture-mode hold round followed by its functional round |
+| `make cluster-eco`, `make cluster-eco2` to `cluster-eco6`, `make tile-eco` | the routed ECO (`flow/lib/eco.tcl`) as flow variants: the cluster's rounds, each on the round before (rounds 4 to 6 on round 3; round 6 is the cluster's final layout), and the tile's capture-mode hold round followed by its functional round |
 | `make tile-place tile-cts tile-grt tile-route tile-finish` | the tile on the cluster's hand-off views, eight threads |
 | `make views` | hand-off views of both levels from the final databases (`CLUSTER_FINAL`, `TILE_FINAL`): GDS, LEF, Liberty at the slow, typical and fast corners each in its own session, netlist, SPEF and the SDC of each mode as read on the layout |
 | `make cluster-landings`, `make tile-bumps` | the feed points that the sign-off configurations include |
@@ -142,16 +142,18 @@ states. The flow's
 shift-mode hold repair uses the same hold on `scan_en`.
 
 Cluster closure. The routed ECO (`flow/lib/eco.tcl`) ran in rounds, each
-on the previous round's routed database and its own extraction, which reads
+on an earlier round's routed database and its own extraction, which reads
 as sign-off does (`runs/closure2.rst`). Round 1 repaired 395 cells, round 2
 lost 23.8 ps of setup by rerouting a 62-pin net that only passed a changed
 cell, and round 3 keeps the wires of such nets and passes timing in every
 mode at SS, TT and FF, missing only the slew limit by 2 ps at FF on eight
 pins of one net. Round 4 (a 10% slew margin) and round 5 (the driver sized
-up at FF, which rerouted the net) both missed those pins (s7, s9), so round
-3 stays final. Rebuilt on a new machine, round 3 gave the same netlist, and
-its whole sign-off run s8 is open on that check alone. Its scan shift and
-memory BIST pass on that netlist.
+up at FF, which rerouted the net) both missed those pins (s7, s9). Round 6,
+on round 3, moves the far 41 of that net's 62 loads to a buffer of their
+own and leaves the driver's wires alone; its worst slew at FF is 278.9 ps.
+Its whole sign-off run s10 gives **SIGNOFF PASS** (29 checks, setup +1.6 ps,
+hold +5.0 ps at FF, power 49.8 mW, `runs/closure4.rst`), and its scan shift,
+memory BIST and SLVT share (11.5%) pass on that netlist.
 
 Tile closure. The spine's clock tree is split at the weight SRAMs into a
 west and an east tree, the branches are balanced once on placement
