@@ -11,43 +11,42 @@ register ring. It is built in ASAP7 for 943 ps (1.06 GHz).
 
 ![Routed tile (run t11): four clusters around the spine, weight SRAMs at its centre, neighbor list in the west column, the chip's reserved M7 bands in dark red, and the test wires down the channel and the west column](runs/plover_tile_route.png)
 
-The design is **not signed off**. Both levels were rebuilt from make on a
-clean build folder in this form (`runs/closure3.rst`). The cluster's third
-ECO round repeats the recorded layout exactly, and its sign-off run s8 is
-open on one check only: eight pins of one net read 322 ps of slew at FF
-against 320 ps. Two further rounds missed them (s7, s9), so round 3 stays
-final. The tile now has the spine's clock tree split at the weight SRAMs,
-its branches balanced again on the global routes, and a capture-mode hold
-round ahead of its functional ECO. Its layout t12 meets setup and hold in
-every mode at every corner in sign-off run t12s (SIGNOFF OPEN, figures
-recorded in `runs/signoff.csv`), where IR, routing, LVS and the bench pass
-too. The tile stays open on 15 slew pins on two nets that run
-round the south-west cluster, on clock-pin slew at typical (79.5 ps on 12
-port-register pins against 60 ps), on DRC (its grid's M7 straps are 0.70 um
-wide against a 0.64 um maximum), on the cluster's own run, and in flat
-timing, which reads -84.0 ps of setup at a cluster's weight entry register
-where the cluster's timing model reads the path as met. RTL is frozen at commit
-f4031cc. Figures come from the scripts of the commits that first record
-them in the run records.
+The design is **not signed off**. The cluster is: its sixth ECO round
+gives SIGNOFF PASS in the whole sign-off run s10, and its scan shift, memory
+BIST and SLVT share pass on that netlist (`runs/closure4.rst`). The tile's
+last complete layout, t12, was built on the cluster's round 3 views with the
+scripts of commit 4abc7b4, and its sign-off run t12s is open on slew (15
+pins), clock-pin slew at typical (79.5 ps against 60 ps), DRC (its M7 straps
+at 0.70 um against 0.64 um) and the cluster's run. Each of those misses was
+traced to its cause on the t12 layout, and the fixes are in the flow. The
+cluster's timing models now carry the kit's 320 ps slew limit on their
+pins, and under it the routed t12 shows 410 cluster pins over the limit (up
+to 1,317 ps) on the weight broadcast, which crosses the weight SRAMs twice
+per bit; the same nets give flat timing its -84.4 ps. The tile's run t13 with
+these fixes has not reached a routed layout yet: its global route needs the
+strips beside the weight SRAMs relieved, and one try stopped on an error of
+the router itself. RTL is frozen at commit f4031cc. Figures come from the
+scripts of the commits that first record them in the run records; this
+README's figures are those of the runs named beside them.
 
 ## Targets
 
 Figures name their run in [runs/runs.rst](runs/runs.rst) and the run
-records (`runs/closure.rst`, `runs/closure2.rst`, `runs/closure3.rst`).
+records (`runs/closure.rst` to `runs/closure4.rst`).
 SRAM timing and the SRAMs' IR currents rest on the kit's typical-only
 abstract model and are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | cluster +1.6 ps in every mode (s8, ECO round 3); tile +9.7 ps in every mode at SS, TT and FF (t12s); flat timing -84.0 ps at a cluster weight entry register (t12s with s8) | met at each level, open in flat timing |
-| hold at SS and FF | slack >= 0 | cluster +4.9 ps at FF (s8); tile +8.9 ps at FF, met in every mode (t12s); flat timing -27.5 ps at SS on stream input port paths (capture) | met at each level, open in flat timing |
-| static IR drop at 1.25x peak power | <= 3% per rail (0.6% cluster, 1.8% tile at 1x) | cluster 0.48% VDD, 0.48% VSS (s8, at the tile's landing points); tile 1.58% VDD, 1.55% VSS (t12s, at the bumps) | met at both levels |
-| SLVT share | <= 35% of cells | cluster 11.5% of 56,562 (round 3), spine 4.0% of 27,090 (t12) (`make cluster-vt tile-vt`) | met |
+| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | cluster +1.6 ps in every mode (s10, ECO round 6); tile +9.7 ps in every mode at SS, TT and FF (t12s, on the round 3 model); flat timing -84.4 ps between registers at a cluster weight entry register (t12s with s10) | met at each level, open in flat timing |
+| hold at SS and FF | slack >= 0 | cluster +5.0 ps at FF (s10); tile +8.9 ps at FF, met in every mode (t12s); flat timing between registers: see `runs/closure4.rst` | met at each level |
+| static IR drop at 1.25x peak power | <= 3% per rail (0.6% cluster, 1.8% tile at 1x) | cluster 0.48% VDD, 0.48% VSS (s10, at the tile's landing points); tile 1.58% VDD, 1.55% VSS (t12s, at the bumps), 1.59% and 1.56% on the t13 placement with 0.64 um M7 straps (trial script) | met at both levels |
+| SLVT share | <= 35% of cells | cluster 11.5% of 56,566 (round 6), spine 4.0% of 27,090 (t12) (`make cluster-vt tile-vt`) | met |
 | cluster utilization at RTL freeze | 54% | 54.0% (12,467.7 um² of cells and SRAMs on 23,090 um² of core at the freeze netlist) | met, outline derived in the specification |
 | channels between clusters | <= 12 um | 9.996 um (`make tile-check`, t11) | met |
 | gather latency, no bank conflict | <= 9 cycles | 7 (goal in t12s) | met |
 | workload, 16 points a cluster | <= 35,200 cycles | 34,934 (goal in t12s) | met |
-| cells | cluster 56,000, tile 30,000 | cluster 52,443 at synthesis, 56,562 routed (round 3); spine 18,493 at synthesis, 27,090 routed (t12) | within limits |
+| cells | cluster 56,000, tile 30,000 | cluster 52,443 at synthesis, 56,566 routed (round 6); spine 18,493 at synthesis, 27,090 routed (t12) | within limits |
 
 ## Using it
 
@@ -139,7 +138,13 @@ the gates' SE free, and fails unless every register is clocked: 29,084 of
 path's whole slack binds (47.8 ps at SS there); the enable leg (up to 398 ps
 against its 283 ps share) is reported, not failed, as the specification
 states. The flow's
-shift-mode hold repair uses the same hold on `scan_en`.
+shift-mode hold repair uses the same hold on `scan_en`. Flat timing judges
+the paths between registers, the clusters' included, and reports the port
+paths without judging them: their budgets count from a reference register
+at the mean clock arrival, which in the flattened design comes from the
+clusters' 22,000 flops, while the tile's sign-off and its hand-off
+constraints take it from the tile's own registers. The -13.6 ps and
+-27.5 ps of hold on `in_axis_tdata` paths in t12s were of that kind.
 
 Cluster closure. The routed ECO (`flow/lib/eco.tcl`) ran in rounds, each
 on an earlier round's routed database and its own extraction, which reads
@@ -175,24 +180,31 @@ and in 520 s at commit 1d7c74a.
 
 Open, each with its figure in `signoff/pending` and the run records:
 
-- Cluster electrical: eight pins of the buffered `accumulate_first` net at
-  322 ps of slew at FF against 320 ps (s8), after three ECO rounds aimed at
-  it. A fix that keeps the net's wires while its driver grows is not
-  written.
-- Tile electrical: 15 pins over the slew limit at SS (worst 606 ps) on two
-  nets that run round the south-west cluster, `scan_in[38]` to its chain
-  and one crossbar read-data net (t12s).
-- Tile clocks: clock-pin slew of 79.5 ps at typical on 12 port-branch
-  pins against 60 ps (t12s).
-- Tile DRC: 60 M7.W.2 markers, which are the grid's M7 power straps at
-  0.70 um against the deck's 0.64 um maximum, and one V1.S.2 (t12s). The
-  straps' width is a change to the grid for the tile's next run.
-- Tile levels: the cluster's run is open.
-- Flat timing: -84.0 ps of setup at SS at a cluster's weight entry register
-  through `wt_data[226]`, whose slew the cluster's Liberty view does not
-  limit, and -13.6 ps (func) and -27.5 ps (capture) of hold at SS on
-  `in_axis_tdata` port paths, which the flat session times from the
-  flattened design's mean clock arrival rather than the port registers'.
+- Tile layout: run t13, the tile with every fix below, has not reached a
+  routed layout. Its first global route stood at about 100 overflowed edges
+  in the strips beside the weight SRAMs, the second (more tracks there) at
+  18 edges over by one track after 45 passes, and the third stopped on the
+  router's own error GRT-0183 in its 48th pass (`runs/closure4.rst`). The
+  figures for the tile below are those of t12 and its sign-off run t12s,
+  built with the scripts of commit 4abc7b4 on the cluster's round 3 views.
+- Tile electrical: 15 pins over the slew limit at SS on t12 (worst 606 ps).
+  Their causes (the top's chains cut by x, a clock trunk across the weight
+  SRAMs, long crossbar and weight nets, the channel's chain runs) are fixed
+  in the flow for t13. With the cluster's new pin limit, the routed t12
+  has 410 cluster pins over 320 ps on the weight broadcast, because every
+  weight bit runs from one register to the same pin of all four clusters
+  and so crosses the weight SRAMs twice. Registers for each side of the
+  channel would remove the crossing; that change to the RTL is not made.
+- Tile clocks: clock-pin slew of 79.5 ps at typical on 12 pins of one leaf
+  beside the neighbor-list SRAM, whose clock pin the tree had hung on that
+  leaf 72 um away (t12s). The flow now gives that pin its own buffer.
+- Tile DRC: 60 M7.W.2 markers, which are the grid's M7 straps at 0.70 um
+  against the deck's 0.64 um maximum, and one V1.S.2 (t12s). The grid's
+  straps are 0.64 um from t13 on.
+- Tile levels: the tile's own run on a layout built on the cluster's round 6
+  views is not made.
+- Flat timing: -84.4 ps of setup at SS between registers at a cluster's
+  weight entry register through `wt_data[226]` (t12s with s10).
 - `make signoff` from a clean checkout has not been run as one command.
   Every stage was rebuilt by make on an empty build folder, one target at a
   time: the cluster in about 2 h 10 min and the tile in about 2 h (`runs/closure3.rst`).
