@@ -241,9 +241,10 @@ The figures below are those of the current flow scripts for the tile's grid
 (its power grid and bump steps), with the setting that holds each where there
 is one. Layouts t6, t7 and the final layout t12 were built with this grid,
 and their sign-off runs t6s, t7s and t12s read 1.58%, 1.76% and 1.58% of drop
-on VDD and 1.55%, 1.74% and 1.55% on VSS at the workload's power. Its M7
+on VDD and 1.55%, 1.74% and 1.55% on VSS at the workload's power. Their M7
 straps are 0.70 um wide, over the deck's 0.64 um maximum (rule M7.W.2, open
-in t12s), so the chip must not take their width as final. Layout t5b was
+in t12s). The flow now draws them 0.64 um wide, which reads 1.59% and 1.56%
+on the next layout's placement, and no layout with that grid is routed yet. Layout t5b was
 built with an earlier grid of one 1.6 um M9 strap under each bump column and
 1.6 um M8 pairs every 25 um, and read 8.71% and 7.01%.
 
@@ -266,16 +267,16 @@ built with an earlier grid of one 1.6 um M9 strap under each bump column and
        column as the pitch allows, and the rows are centred on the core.
      -
    * - M9 (vertical)
-     - VDD and VSS straps of 1.8 um in pairs, one pair every 6.0 um from
-       1.0 um, which gives each rail 30% of the layer. Every pad covers at
+     - VDD and VSS straps of 1.9 um in pairs, one pair every 6.0 um from
+       1.0 um, which gives each rail about a third of the layer. Every pad covers at
        least two straps of its own net.
      - ``TILE_WIDE_STRAP``, ``TILE_WIDE_PITCH``
    * - M8 (horizontal)
      - the same straps and pitch as M9
      - ``TILE_WIDE_STRAP``, ``TILE_WIDE_PITCH``
    * - M7 (vertical)
-     - VDD and VSS pairs of 0.544 um straps, 0.9 um centre to centre, on the
-       west clusters' centre column and on the east clusters' centre column,
+     - VDD and VSS pairs of 0.64 um straps (0.70 um in layout t12), 0.88 um
+       centre to centre, on the west clusters' centre column and on the east clusters' centre column,
        each repeated every M7 band period
      -
    * - M6 and M5 outside the clusters
@@ -453,7 +454,7 @@ Views
 databases, into ``build/flow/plover_tile/views/`` and
 ``build/flow/plover_cluster/views/``. ``TILE_FINAL`` and ``CLUSTER_FINAL``
 name the results folder of the flow variant that the views come from. By
-default these are the cluster's fourth ECO round (``eco4``) and the tile's
+default these are the cluster's sixth ECO round (``eco6``) and the tile's
 ECO (``eco``). ``make tile-views`` and ``make cluster-views`` make
 one level's views. Every timing view is written in an OpenROAD session of
 its own with a single corner loaded.
@@ -489,7 +490,11 @@ its own with a single corner loaded.
      - each mode's constraints read on the final database at SS and written
        back, so the names and reference pins are the layout's
 
-The cluster's views carry the same set under ``plover_cluster``. The tile is
+The cluster's views carry the same set under ``plover_cluster``. Its timing
+models give each input one setup and one hold value, taken at an ideal input
+slew, so they also name a slew limit of 320 ps on every input, the kit cells'
+own, and a capacitance limit of 92.16 fF on every output, the last load of
+their tables. A parent must meet both for the models to hold. The tile is
 built on them, and a chip that times the tile flat needs them too. ``make
 flat-timing`` times the tile flat from both levels' sign-off netlists and
 each cluster copy's parasitics, and shows how.
