@@ -184,3 +184,29 @@ same pin of all four clusters, whose pin groups sit at the inner corners on
 both sides of the channel, so every bit crosses the weight SRAMs' 36 um
 twice, in the strips or on M6 over the SRAMs, where the spine's other 980
 crossing nets run.
+
+Flat timing on t12 with round 6
+-------------------------------
+
+``make flat-timing`` on the netlists and parasitics of t12s and s10, with the
+script that judges register paths alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup between registers, SS
+     - hold between registers, SS / FF
+     - worst port path (hold, SS), not judged
+   * - func, mbist
+     - -84.4 ps (``u_cluster_0`` weight entry, ``wt_data[226]``)
+     - +10.1 / +4.7 ps
+     - -14.1 ps (``in_axis_tdata[57]``)
+   * - shift, capture
+     - met
+     - +10.1 / +4.7 ps
+     - +9.0 ps (shift), -27.8 ps (capture)
+
+All 29,084 registers are clocked in every mode and corner. Only the weight
+broadcast's setup miss is left, which the cluster pins' slew limit is meant
+to remove in t13.
