@@ -173,7 +173,20 @@ its 48th on an error of the router itself::
    [ERROR GRT-0183] Net gd_data\[166\]: heap underflow during 3D maze routing.
 
 The passes now end at 45, where the second try stood at 18 edges over by one
-track, and the fourth try runs with that setting.
+track. The fourth try ended its 45 passes after 2,194 s with 27 edges over
+(4 horizontal, 5 vertical at most on one edge)::
+
+   Total         97885673        769123            0.79%             4 /  5 / 27
+
+and then stopped in the flow's first incremental route after it, the one
+around power recovery::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+``global_route`` sets its congestion allowance on every call, and the flow's
+incremental routes pass no ``-allow_congestion``. The tile's route settings
+now add the flag to every ``-end_incremental`` call, and the fifth try runs
+with them.
 
 Reading the weight broadcast on the routed t12 layout with the new cluster
 models shows why the limits matter: 410 cluster pins were over 320 ps of
