@@ -162,11 +162,11 @@ new buffers come from the pin limits. The nets in overflow were mostly
 those buffers' nets and the weight broadcast (``slice_data``). The run was
 stopped at pass 41 and global route was started again with more tracks in
 the strips (``flow/plover_tile/global_route.tcl``: M2 and M5 at 90%, M4 at
-100%). That run came down to 18 edges over by one track after 50 passes::
+100%). That run came down to 18 edges over by one track by its 45th pass::
 
    congestion markers by pass: 236 (5), 227 (10), 258 (15), 292 (20), 190 (25), 155 (30), 51 (35), 21 (40), 18 (45)
 
-and stopped on its overflow. The third try, which left those edges to the
+and stopped on its overflow after the 50th (its log was overwritten by the next try, so the message is not kept). The third try, which left those edges to the
 detailed router (``-allow_congestion``), ran the same passes and stopped in
 its 48th on an error of the router itself::
 
@@ -184,9 +184,35 @@ around power recovery::
    [ERROR GRT-0116] Global routing finished with congestion.
 
 ``global_route`` sets its congestion allowance on every call, and the flow's
-incremental routes pass no ``-allow_congestion``. The tile's route settings
-now add the flag to every ``-end_incremental`` call, and the fifth try runs
-with them.
+incremental routes pass no ``-allow_congestion``. A fifth try added the flag
+to every ``-end_incremental`` call. It ran the same 45 passes to the same 27
+edges, passed the incremental route, and then stopped where the flow
+estimates parasitics on the global routes::
+
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The flow's later steps need a route without overflow, and leaving overflow to
+the detailed router is against the rule of starting it only from a route
+without overflow, so the flag and its addition to the incremental routes were
+taken out again. The passes stay at 45.
+
+State after t13
+---------------
+
+At the end of this work no tile layout on the cluster's round 6 views is
+routed. The tile flow of this commit reaches the end of its tree stage, and
+its global route ends with 27 edges over by one track in the strips beside
+the weight SRAMs, where it stops. The tile's last complete layout is t12,
+from the scripts of commit 4abc7b4 on the round 3 views, and t12s holds its
+figures. The cause of the overflow is the same as that of the 410 cluster
+pins over the slew limit on the routed t12: every weight bit runs from one
+register to the same pin of all four clusters, crossing the weight SRAMs
+twice in the strips. Not tried: weight registers for each side of the
+channel (a change to the RTL), and a taller spine, which gives the strips
+more tracks but changes the floorplan and the bump pattern.
+
+Not run in this work: the tile's sign-off on any layout with round 6, the
+tile's scan shift and BIST on a new netlist, ``make signoff`` as one command.
 
 Reading the weight broadcast on the routed t12 layout with the new cluster
 models shows why the limits matter: 410 cluster pins were over 320 ps of

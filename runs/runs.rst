@@ -468,6 +468,16 @@ figure here is an estimate until sign-off.
      - 0
      - pass
      - SIGNOFF PASS, 29 checks; worst slew 278.9 ps at FF; power 49.8 mW
+   * - t13
+     - tile
+     - 46973d2 to 6ac8a98
+     - tree stage, global route failed
+     - +27.4 at the tree stage
+     - 0
+     - SS +23.0, FF +13.2 at the tree stage
+     - 27 edges after 45 passes (fourth and fifth tries)
+     - not run
+     - round 6 views with pin limits; five global routes: about 100 markers at pass 40 (stopped by hand); strips relieved, 18 at pass 45 and stopped on its overflow after pass 50 (message not kept); GRT-0183 in pass 48; 27 edges at pass 45, then GRT-0116, and with the flag on every incremental route EST-0005
 
 Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2),
 ``cluster_cts.rst`` (c5, c6), ``cluster_route.rst`` (c7 to c9, s1, s2),

@@ -40,16 +40,3 @@ foreach {y0 y1} [list [expr {$spine_y0 - $edge}] [expr {$sram_y0 + $edge}] [expr
   set_global_routing_region_adjustment $region -layer M5 -adjustment 0.10
   utl::info FLW 991 "strip [format {%.2f %.2f %.2f %.2f} {*}$region] um: M2 and M5 at 90% of their tracks, M4 at all"
 }
-
-# The flow's incremental routes after the first one (power recovery, the branch balance) take no
-# -allow_congestion, and the first of them stopped on GRT-0116 with the 27 overflowed edges that the full route
-# had accepted (run t13), so every incremental route accepts them too.
-if {[info commands plover_global_route] eq ""} {
-  rename global_route plover_global_route
-  proc global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    plover_global_route {*}$args
-  }
-}
