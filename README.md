@@ -23,9 +23,10 @@ cluster's timing models now carry the kit's 320 ps slew limit on their
 pins, and under it the routed t12 shows 410 cluster pins over the limit (up
 to 1,317 ps) on the weight broadcast, which crosses the weight SRAMs twice
 per bit; the same nets give flat timing its -84.4 ps. The tile's run t13 with
-these fixes has not reached a routed layout yet: its global route needs the
-strips beside the weight SRAMs relieved, and one try stopped on an error of
-the router itself. RTL is frozen at commit f4031cc. Figures come from the
+these fixes reached the end of its tree stage (setup +27.4 ps), but its
+global route ends with 27 edges over by one track in the strips beside the
+weight SRAMs, where the same crossings meet the clusters' pin groups, so the
+tile flow of this commit stops there. RTL is frozen at commit f4031cc. Figures come from the
 scripts of the commits that first record them in the run records; this
 README's figures are those of the runs named beside them.
 
@@ -96,9 +97,10 @@ with the cluster outline derived at that netlist; the bench's runs passing
 under `signoff` at both levels, with coverage and mutants in CI; the Murphi
 models; constraints for all four modes at both levels; scan stitched by
 location (8 chains a cluster, 7 in the top's core domain, one in the ring
-domain) and shifted through every chain of the final netlists of layouts
-t12 and cluster round 3; memory BIST on those netlists through the ring, all
-19 SRAMs passing and every stuck bit found (`runs/bist.rst`); the four-state
+domain) and shifted through every chain of the netlists of layout t12 and
+cluster rounds 3 and 6; memory BIST on those netlists through the ring, all
+19 SRAMs passing and every stuck bit found (`runs/bist.rst`); the cluster's
+sign-off (SIGNOFF PASS, run s10); the four-state
 reset check; flat timing that clocks every register in every mode; `make
 signoff` and `make views`; the integration manual (`doc/integration.rst`).
 
@@ -180,29 +182,33 @@ and in 520 s at commit 1d7c74a.
 
 Open, each with its figure in `signoff/pending` and the run records:
 
-- Tile layout: run t13, the tile with every fix below, has not reached a
-  routed layout. Its first global route stood at about 100 overflowed edges
-  in the strips beside the weight SRAMs, the second (more tracks there) at
-  18 edges over by one track after 45 passes, and the third stopped on the
-  router's own error GRT-0183 in its 48th pass (`runs/closure4.rst`). The
-  figures for the tile below are those of t12 and its sign-off run t12s,
-  built with the scripts of commit 4abc7b4 on the cluster's round 3 views.
+- Tile layout: the tile flow of this commit stops at global route. Run t13,
+  the tile with every fix below, stood at about 100 overflowed edges in the
+  strips beside the weight SRAMs on its first global route, at 18 to 27
+  edges over by one track after 45 passes with more tracks there, and a
+  route of 50 passes stopped on the router's own error GRT-0183 in its 48th
+  (`runs/closure4.rst`). Passing the overflow on to the detailed router
+  stopped on EST-0005 in the flow's later steps and was taken out. The
+  tile's figures here are those of t12 and its sign-off run t12s, built
+  with the scripts of commit 4abc7b4 on the cluster's round 3 views, which
+  this commit no longer rebuilds.
 - Tile electrical: 15 pins over the slew limit at SS on t12 (worst 606 ps).
   Their causes (the top's chains cut by x, a clock trunk across the weight
   SRAMs, long crossbar and weight nets, the channel's chain runs) are fixed
   in the flow for t13. With the cluster's new pin limit, the routed t12
   has 410 cluster pins over 320 ps on the weight broadcast, because every
   weight bit runs from one register to the same pin of all four clusters
-  and so crosses the weight SRAMs twice. Registers for each side of the
-  channel would remove the crossing; that change to the RTL is not made.
+  and so crosses the weight SRAMs twice. The same crossings overflow t13's
+  global route. Registers for each side of the channel would remove them;
+  that change to the RTL is not made, and neither is a taller spine.
 - Tile clocks: clock-pin slew of 79.5 ps at typical on 12 pins of one leaf
   beside the neighbor-list SRAM, whose clock pin the tree had hung on that
   leaf 72 um away (t12s). The flow now gives that pin its own buffer.
 - Tile DRC: 60 M7.W.2 markers, which are the grid's M7 straps at 0.70 um
   against the deck's 0.64 um maximum, and one V1.S.2 (t12s). The grid's
   straps are 0.64 um from t13 on.
-- Tile levels: the tile's own run on a layout built on the cluster's round 6
-  views is not made.
+- Tile levels: layout t12 holds the cluster's round 3 GDS, and the cluster's
+  passing run s10 is on round 6. No tile layout on round 6 is routed.
 - Flat timing: -84.4 ps of setup at SS between registers at a cluster's
   weight entry register through `wt_data[226]` (t12s with s10).
 - `make signoff` from a clean checkout has not been run as one command.
