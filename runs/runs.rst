@@ -486,9 +486,9 @@ Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2),
 (c12 to c14, s5 to s7, t7, t7s, t8), ``closure3.rst`` (c15 to t12s) and ``closure4.rst`` (c17 and later). Run t3 was a first trial of the tile's
 tree; its miss came from the same two causes that t4 shows.
 The layout pictures are ``plover_cluster_place.png`` (c2),
-``plover_tile_place.png`` (t1), ``plover_cluster_route.png`` (c8) and
+``plover_tile_place.png`` (t1), ``plover_cluster_route.png`` (c17, ECO round 6) and
 ``plover_tile_route.png`` (t11). ``make ir-maps`` drew the IR maps
-``plover_cluster_ir_VDD.png`` and ``plover_cluster_ir_VSS.png`` from s8
+``plover_cluster_ir_VDD.png`` and ``plover_cluster_ir_VSS.png`` from s10
 (worst 0.481% and 0.482% of 0.7 V, red at the 0.6% share) and
 ``plover_tile_ir_VDD.png`` and ``plover_tile_ir_VSS.png`` from the second
 t12s run (worst 1.580% and 1.547%, red at the 1.8% share), at the workload's power.
