@@ -194,15 +194,35 @@ estimates parasitics on the global routes::
 The flow's later steps need a route without overflow, and leaving overflow to
 the detailed router is against the rule of starting it only from a route
 without overflow, so the flag and its addition to the incremental routes were
-taken out again. The passes stay at 45.
+taken out again.
+
+Capacity underflow in the relieved strips
+-----------------------------------------
+
+Every global route with the strips' region adjustments (the second to fifth
+tries, and a trial placement with a 100 um spine, which stopped on GRT-0183
+in its sixth pass on the same net ``gd_data[166]``) printed 1,390 warnings (GRT-0113 and GRT-0114) of
+this kind, which the t12 route did not print at all::
+
+   [WARNING GRT-0114] Underflow in reduce: cap, reducedCap: 0, 65533
+
+Where a region adjustment meets an edge that a macro or cluster already
+blocks, the reduced capacity wraps round from 0 to 65,531 or 65,533, so those routes
+counted on edges with room for tens of thousands of wires, and their
+overflow figures and the heap underflow of GRT-0183 are not evidence about
+the strips. The first try's log was overwritten, so whether it printed
+these warnings is not known; it had no region adjustment. The region
+adjustments and the 45-pass limit were taken out, and the tile's route
+settings are those of t12 again.
 
 State after t13
 ---------------
 
 At the end of this work no tile layout on the cluster's round 6 views is
-routed. The tile flow of this commit reaches the end of its tree stage, and
-its global route ends with 27 edges over by one track in the strips beside
-the weight SRAMs, where it stops. The tile's last complete layout is t12,
+routed. The tile flow of this commit reaches the end of its tree stage; its
+global route, with the settings of t12, stood at about 100 overflowed edges
+in the strips beside the weight SRAMs from its 25th to its 40th pass and was
+stopped there (the first try), so it has not been run to its end. The tile's last complete layout is t12,
 from the scripts of commit 4abc7b4 on the round 3 views, and t12s holds its
 figures. The cause of the overflow is the same as that of the 410 cluster
 pins over the slew limit on the routed t12: every weight bit runs from one

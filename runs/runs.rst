@@ -475,9 +475,9 @@ figure here is an estimate until sign-off.
      - +27.4 at the tree stage
      - 0
      - SS +23.0, FF +13.2 at the tree stage
-     - 27 edges after 45 passes (fourth and fifth tries)
+     - about 100 edges at pass 40 (first try); later tries not valid (capacity underflow)
      - not run
-     - round 6 views with pin limits; five global routes: about 100 markers at pass 40 (stopped by hand); strips relieved, 18 at pass 45 and stopped on its overflow after pass 50 (message not kept); GRT-0183 in pass 48; 27 edges at pass 45, then GRT-0116, and with the flag on every incremental route EST-0005
+     - round 6 views with pin limits; five global routes: about 100 markers at pass 40 (stopped by hand); four more with region adjustments in the strips, which wrapped 1,390 edge capacities from 0 to about 65,530 (GRT-0113, GRT-0114), stopped on overflow, GRT-0183, GRT-0116 and EST-0005; adjustments taken out
 
 Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2),
 ``cluster_cts.rst`` (c5, c6), ``cluster_route.rst`` (c7 to c9, s1, s2),

@@ -112,9 +112,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route_balance.tcl
 # no repair at global route: on this congested route its repair_design rerouted each repaired net and stood still
 # at 14,000 of 27,000 nets for over 30 minutes (run t6), so repairs wait for the routed ECO
 export SKIP_INCREMENTAL_REPAIR = 1
-# the router stopped in its 48th pass on GRT-0183 (heap underflow in its maze routing, run t13), so the passes end
-# at 45
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 45 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
 # the cluster's hand-off gds is merged when it exists; until then the cluster stays an empty cell in the tile's gds
 CLUSTER_GDS := $(PLOVER_ROOT)/build/flow/plover_cluster/views/plover_cluster.gds

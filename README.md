@@ -24,9 +24,9 @@ pins, and under it the routed t12 shows 410 cluster pins over the limit (up
 to 1,317 ps) on the weight broadcast, which crosses the weight SRAMs twice
 per bit; the same nets give flat timing its -84.4 ps. The tile's run t13 with
 these fixes reached the end of its tree stage (setup +27.4 ps), but its
-global route ends with 27 edges over by one track in the strips beside the
-weight SRAMs, where the same crossings meet the clusters' pin groups, so the
-tile flow of this commit stops there. RTL is frozen at commit f4031cc. Figures come from the
+global route stood at about 100 overflowed edges in the strips beside the
+weight SRAMs, where the same crossings meet the clusters' pin groups, and
+was stopped, so the tile flow of this commit has no routed layout. RTL is frozen at commit f4031cc. Figures come from the
 scripts of the commits that first record them in the run records; this
 README's figures are those of the runs named beside them.
 
@@ -182,14 +182,13 @@ in 520 s at commit 1d7c74a, and in 535 s at commit cf89e36.
 
 Open, each with its figure in `signoff/pending` and the run records:
 
-- Tile layout: the tile flow of this commit stops at global route. Run t13,
+- Tile layout: the tile flow of this commit has no routed layout. Run t13,
   the tile with every fix below, stood at about 100 overflowed edges in the
-  strips beside the weight SRAMs on its first global route, at 18 to 27
-  edges over by one track after 45 passes with more tracks there, and a
-  route of 50 passes stopped on the router's own error GRT-0183 in its 48th
-  (`runs/closure4.rst`). Passing the overflow on to the detailed router
-  stopped on EST-0005 in the flow's later steps and was taken out. The
-  tile's figures here are those of t12 and its sign-off run t12s, built
+  strips beside the weight SRAMs on its first global route and was stopped
+  at pass 41. Four more tries added region adjustments in the strips, but
+  those wrapped 1,390 edge capacities from 0 to about 65,530 (GRT-0113, GRT-0114), so their
+  figures are not evidence, and they were taken out (`runs/closure4.rst`).
+  The tile's figures here are those of t12 and its sign-off run t12s, built
   with the scripts of commit 4abc7b4 on the cluster's round 3 views, which
   this commit no longer rebuilds.
 - Tile electrical: 15 pins over the slew limit at SS on t12 (worst 606 ps).
