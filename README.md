@@ -178,7 +178,7 @@ floorplan checks pass.
 CI (`.ci/run`) takes the cluster through global placement and legalizes it
 without resizing for the floorplan check. On clean clones with an empty
 HOME it passed in 695 s at commit f973382, beside the tile's detailed route,
-in 520 s at commit 1d7c74a, and in 535 s at commit cf89e36.
+in 520 s at commit 1d7c74a, in 535 s at commit cf89e36, and in 557 s at commit c1474c4.
 
 Open, each with its figure in `signoff/pending` and the run records:
 
