@@ -7,9 +7,11 @@ They worked concrete cases through it step by step, recomputed its budgets,
 and reported only faults that they could show with a failing case. Rows R1 to
 R9 come from the review of the first architecture. Rows R10 to R14 come from
 the same kind of review of the later changes to loads, resets and the ring,
-and rows R15 to R17 from the review of the power grid's derivation (the
+rows R15 to R17 from the review of the power grid's derivation (the
 specification's Power section), given only the requirements and that
-derivation.
+derivation, and rows R18 and R19 from the review of the change to the
+weight registers after the RTL freeze, given only the requirements and the
+change with its derivation.
 Every fix below is part of the specification or the interface manual, and
 each row names the check that shows it. Named bench runs belong to the
 tile's testbench.
@@ -185,6 +187,32 @@ tile's testbench.
      - Kept at 1.9 um for a margin to the deck's width rule, which is checked
        by sizing at exactly 2 um. The reason is stated.
      - ``drc`` in the tile's sign-off run
+   * - R18
+     - Every weight bit ran from one register to the same pin of all four
+       clusters, so it crossed the weight SRAMs twice in the 5.4 um strips
+       beside them. On the routed t12 layout 410 cluster pins were over the
+       320 ps slew limit (up to 1,317 ps), flat timing missed setup by
+       84.4 ps at a weight entry register, and the t13 global route stalled
+       at about 100 overflowed edges in the strips.
+     - high
+     - Two copies of the weight registers, each with its own clock gates on
+       the stall enable, one west of the SRAMs for clusters 0 and 2 and one
+       east of them for clusters 1 and 3. Each bit crosses the SRAMs once,
+       between the SRAM and a register.
+     - global route overflow and the tile's ``electrical`` and ``slack``
+       checks in its sign-off run, flat timing, and every bench run
+   * - R19
+     - The weight SRAMs span x 175 to 211 um, and the clusters' weight pins
+       reach over that span (x 175 to 182 um for clusters 0 and 2, 204.7 to
+       211 um for clusters 1 and 3, about 45 and 41 pins each). The north
+       and south pins of such a bit have 84 um of SRAM between them, where
+       no repeater stands, so a copy beside the SRAMs that drives both pins
+       from one flop sees at least 375 ps of slew at SS.
+     - low
+     - No change to the RTL. These nets are repaired in the strips beside
+       their pins, where the placement's buffers stand (111 buffers on weight
+       pins in the strips at placement of t14).
+     - the tile's ``electrical`` check and global route overflow
 
 The review of the first architecture also corrected the cluster pin layer to
 M5, the vertical layer that crosses the spine edge, since M4 and M6 are

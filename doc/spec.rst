@@ -157,6 +157,9 @@ Units
        (``wt_ctrl``)
    * - weight SRAMs
      - two 256x128, read together as one 256-bit broadcast
+   * - weight registers
+     - two copies of the 256-bit SRAM output register, one for the west
+       clusters (0 and 2) and one for the east clusters (1 and 3)
    * - gather dispatcher
      - one per cluster, issues the cluster's feature reads within its credits
    * - gather crossbar
@@ -805,6 +808,17 @@ spine's part of the wire is buffered by the flow. With these ports under the
 clusters, their wires ran about 150 um over a cluster on M7 and reached
 748 ps of slew against 320 ps (run t5s).
 
+The weight registers come in two copies that load the same SRAM word at the
+same edge, one west of the weight SRAMs for clusters 0 and 2 and one east of
+them for clusters 1 and 3. Each weight bit then crosses the SRAMs once, as an
+SRAM-to-register path with a whole cycle, and each copy reaches its two
+cluster pins across the spine on its own side. With a single register for
+all four clusters, every weight bit crossed the SRAMs twice in the 5.4 um
+strips beside them. On the routed t12 layout 410 cluster pins were over the
+320 ps slew limit (up to 1,317 ps at ``u_cluster_0/wt_data[189]``), flat
+timing missed setup by 84.4 ps at a cluster's weight entry, and the next
+global route (t13) stalled at about 100 overflowed edges in those strips.
+
 Inside a cluster, in the NW frame with the spine to the south, the four
 SRAMs stand in a row along the north edge as two mirrored pairs, each pair
 with its pin edges facing the bank controller's registers between them. The
@@ -1064,12 +1078,17 @@ neighbor-list SRAM.
 RTL freeze
 ----------
 
-The RTL is frozen at commit f4031cc, the last commit that changed ``rtl/``.
-Every layout since the first synthesis (commit 5a92217) is built from it.
+The RTL was frozen at commit f4031cc. Every cluster layout since the first
+synthesis (commit 5a92217) and every tile layout up to t13 is built from it.
 From here on an RTL change needs a reason from a report, the review table or
 a failing test.
 
-At that netlist the cluster has 6,397.8 um² of standard cells and 5,617.9 um²
+One change to the top followed the freeze, with its reason from the routed
+t12 layout and the t13 global route: the weight registers in two copies, one
+for each side of the channel (row R18 of the design review). The clusters
+are unchanged, so the cluster's outline and its signed-off layout stand.
+
+At the frozen netlist the cluster has 6,397.8 um² of standard cells and 5,617.9 um²
 of SRAMs. The scan swap at the floorplan replaces 6,199 flops and adds
 451.9 um², for 12,467.7 um² of cells and macros. At the specification's 54%
 this needs 23,088 um² of core, which is 552 rows of 2,869 sites (154.926 x

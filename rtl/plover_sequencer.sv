@@ -11,7 +11,8 @@ module plover_sequencer (
   output logic [7:0]   read_addr,
   input  logic [255:0] weight_rdata,
 
-  output logic [255:0] wt_data,
+  output logic [255:0] wt_data_west,
+  output logic [255:0] wt_data_east,
   output logic [19:0]  wt_ctrl
 );
 
@@ -139,22 +140,38 @@ module plover_sequencer (
   end
 
   // lane l takes byte l[3:0] of weight sram l[4]
+  // Each side of the channel gets its own copy of the weight registers, clusters 0 and 2 the west one and clusters 1
+  // and 3 the east one. With one register for all four clusters, every weight net crossed the weight srams twice.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_weight_slice
-    logic        slice_clk;
-    logic [31:0] slice_data;
+    logic        west_clk;
+    logic        east_clk;
+    logic [31:0] west_data;
+    logic [31:0] east_data;
 
-    plover_clock_gate u_data_gate (
+    plover_clock_gate u_west_gate (
       .clk       (clk),
       .enable    (data_enable),
       .scan_en   (scan_en),
-      .gated_clk (slice_clk)
+      .gated_clk (west_clk)
     );
 
-    always_ff @(posedge slice_clk) begin
-      slice_data <= weight_rdata[32*slice +: 32];
+    plover_clock_gate u_east_gate (
+      .clk       (clk),
+      .enable    (data_enable),
+      .scan_en   (scan_en),
+      .gated_clk (east_clk)
+    );
+
+    always_ff @(posedge west_clk) begin
+      west_data <= weight_rdata[32*slice +: 32];
     end
 
-    assign wt_data[32*slice +: 32] = slice_data;
+    always_ff @(posedge east_clk) begin
+      east_data <= weight_rdata[32*slice +: 32];
+    end
+
+    assign wt_data_west[32*slice +: 32] = west_data;
+    assign wt_data_east[32*slice +: 32] = east_data;
   end
 
   // lockstep run, from the start until the last weight has left

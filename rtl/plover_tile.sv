@@ -97,7 +97,8 @@ module plover_tile (
   logic              weight_read_ce;
   logic [7:0]        weight_read_addr;
   logic [255:0]      weight_rdata;
-  logic [255:0]      wt_data;
+  logic [255:0]      wt_data_west;
+  logic [255:0]      wt_data_east;
   logic [19:0]       wt_ctrl;
   logic [3:0]        st_req;
   logic              st_stall;
@@ -367,7 +368,8 @@ module plover_tile (
     .read_ce         (weight_read_ce),
     .read_addr       (weight_read_addr),
     .weight_rdata    (weight_rdata),
-    .wt_data         (wt_data),
+    .wt_data_west    (wt_data_west),
+    .wt_data_east    (wt_data_east),
     .wt_ctrl         (wt_ctrl)
   );
 
@@ -516,7 +518,7 @@ module plover_tile (
   plover_cluster u_cluster_0 (
     .clk        (core_clk),
     .rst_n      (cluster_rst_n),
-    .wt_data    (wt_data),
+    .wt_data    (wt_data_west),
     .wt_ctrl    (wt_ctrl),
     .gd_data    (gd_data[0]),
     .gd_valid   (gd_valid[0]),
@@ -547,7 +549,7 @@ module plover_tile (
   plover_cluster u_cluster_1 (
     .clk        (core_clk),
     .rst_n      (cluster_rst_n),
-    .wt_data    (wt_data),
+    .wt_data    (wt_data_east),
     .wt_ctrl    (wt_ctrl),
     .gd_data    (gd_data[1]),
     .gd_valid   (gd_valid[1]),
@@ -578,7 +580,7 @@ module plover_tile (
   plover_cluster u_cluster_2 (
     .clk        (core_clk),
     .rst_n      (cluster_rst_n),
-    .wt_data    (wt_data),
+    .wt_data    (wt_data_west),
     .wt_ctrl    (wt_ctrl),
     .gd_data    (gd_data[2]),
     .gd_valid   (gd_valid[2]),
@@ -609,7 +611,7 @@ module plover_tile (
   plover_cluster u_cluster_3 (
     .clk        (core_clk),
     .rst_n      (cluster_rst_n),
-    .wt_data    (wt_data),
+    .wt_data    (wt_data_east),
     .wt_ctrl    (wt_ctrl),
     .gd_data    (gd_data[3]),
     .gd_valid   (gd_valid[3]),
