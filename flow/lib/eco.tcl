@@ -29,6 +29,19 @@ foreach corner {slow fast} {
   read_spef -corner $corner $source_spef
 }
 
+# The port budgets' reference register is chosen as the constraints are read, which was before any parasitics, so
+# with ECO_SDC_AFTER_PARASITICS they are read again on the extracted ones. On the tile's placed tree the first choice
+# stood 78 ps off the mean and read -69 ps on paths that pass by 20 ps. The parasitics are read once more after them,
+# since a port load set after the parasitics is timed wrongly.
+if {[info exists ::env(ECO_SDC_AFTER_PARASITICS)]} {
+  read_sdc $::env(ECO_SDC)
+  source $::env(PLOVER_ROOT)/flow/lib/free_test_ports.tcl
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $source_spef
+  }
+}
+
 proc hold_summary {when} {
   foreach corner {slow fast} {
     set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]

@@ -12,17 +12,25 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
-switch -glob $stage {
-  4_* { estimate_parasitics -placement }
-  5_1_* { estimate_parasitics -global_routing }
-  5_* {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-  }
-  6_* {
-    read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
-    read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+# the port budgets' reference register is chosen as the constraints are read, so they are read again once the
+# parasitics are in, and the parasitics after them, since a port load set after the parasitics is timed wrongly
+proc stage_parasitics {stage} {
+  switch -glob $stage {
+    4_* { estimate_parasitics -placement }
+    5_1_* { estimate_parasitics -global_routing }
+    5_* {
+      extract_parasitics -ext_model_file $::env(RCX_RULES)
+    }
+    6_* {
+      read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
+      read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+    }
   }
 }
+stage_parasitics $stage
+read_sdc $::env(PLOVER_ROOT)/constraints/plover_tile.$mode.sdc
+set_propagated_clock [all_clocks]
+stage_parasitics $stage
 
 set report_file $::env(REPORTS_DIR)/${stage}_$mode.rpt
 close [open $report_file.paths w]
