@@ -478,12 +478,32 @@ figure here is an estimate until sign-off.
      - about 100 edges at pass 40 (first try); later tries not valid (capacity underflow)
      - not run
      - round 6 views with pin limits; five global routes: about 100 markers at pass 40 (stopped by hand); four more with region adjustments in the strips, which wrapped 1,390 edge capacities from 0 to about 65,530 (GRT-0113, GRT-0114), stopped on overflow, GRT-0183, GRT-0116 and EST-0005; adjustments taken out
+   * - t14
+     - tile
+     - 573c1d4, 5f0d410
+     - global route
+     - +23.9
+     - 0
+     - SS +7.8, FF -24.4 (TNS -44.0); shift SS -120.9, FF -50.9
+     - 0 after 4 extra passes
+     - not run
+     - weight registers in two copies; 201 buffers in the strips beside the weight SRAMs (t13 248); tree stage +20.0 ps once the port budgets' reference is chosen on the parasitics (-69.2 ps before)
+   * - t14
+     - tile
+     - 5f0d410
+     - routed, before the ECO
+     - +50.9
+     - 0
+     - SS -7.0, FF -26.2; shift SS -163.4, FF -75.8
+     - 0
+     - 0 router violations (28 min)
+     - 28,002 spine cells; 4 slew pins in the flow's final report
 
 Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2),
 ``cluster_cts.rst`` (c5, c6), ``cluster_route.rst`` (c7 to c9, s1, s2),
 ``tile_route.rst`` (t3 to t5b, t4s, t5s), ``power_grid.rst`` (grid trials),
 ``closure.rst`` (c10, c11, s3, t6 and its sign-off), ``closure2.rst``
-(c12 to c14, s5 to s7, t7, t7s, t8), ``closure3.rst`` (c15 to t12s) and ``closure4.rst`` (c17 and later). Run t3 was a first trial of the tile's
+(c12 to c14, s5 to s7, t7, t7s, t8), ``closure3.rst`` (c15 to t12s), ``closure4.rst`` (c17 to t13) and ``closure5.rst`` (t14 and later). Run t3 was a first trial of the tile's
 tree; its miss came from the same two causes that t4 shows.
 The layout pictures are ``plover_cluster_place.png`` (c2),
 ``plover_tile_place.png`` (t1), ``plover_cluster_route.png`` (c17, ECO round 6) and

@@ -12,6 +12,13 @@ set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MA
 
 read_db $source_db
 set block [ord::get_db_block]
+
+# A database written by an earlier round holds fillers tied to the supply, and removing them once parasitics are
+# estimated marks the supply nets' parasitics invalid, which stops the first repair on EST-0104 (inconsistent
+# parasitics state; the tile's functional round on its capture-mode round). With ECO_FILLERS_FIRST they go first.
+if {[info exists ::env(ECO_FILLERS_FIRST)]} {
+  remove_fillers
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
