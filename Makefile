@@ -413,21 +413,43 @@ $(TILE_ECO_TEST)/5_route.odb: $(TILE_RESULTS)/6_final.odb flow/lib/eco.tcl
 $(TILE_ECO_TEST)/6_final.odb: $(TILE_ECO_TEST)/5_route.odb
 	$(TILE_ORFS) FLOW_VARIANT=eco_test do-finish
 
+# then shift mode, as the flow variant eco_shift. The capture round, timed with the port budgets' reference chosen on
+# the extracted parasitics, left scan_in[39] into the ring chain at -20.0 ps at SS in shift (run t14), since shift
+# and capture clock the ring's tree alike but the capture repair met its margin on placement estimates.
+TILE_ECO_SHIFT = $(TILE_WORK)/results/asap7/plover_tile/eco_shift
+TILE_ECO_SHIFT_REPORTS = $(TILE_WORK)/reports/asap7/plover_tile/eco_shift
+TILE_ECO_SHIFT_HOLD_MARGIN = 12
+
+$(TILE_ECO_SHIFT)/5_route.odb: $(TILE_ECO_TEST)/6_final.odb flow/lib/eco.tcl flow/lib/net_names.tcl
+	mkdir -p $(TILE_ECO_SHIFT) $(TILE_ECO_SHIFT_REPORTS) $(TILE_WORK)/logs/asap7/plover_tile/eco_shift
+	cp $(TILE_RESULTS)/scan_chains.txt $(TILE_ECO_SHIFT)/scan_chains.txt
+	$(TILE_ORFS) FLOW_VARIANT=eco_shift run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE_DB=$(TILE_ECO_TEST)/5_route.odb ECO_SOURCE_SPEF=$(TILE_ECO_TEST)/6_final.spef \
+	  ECO_HOLD_MARGIN=$(TILE_ECO_SHIFT_HOLD_MARGIN) ECO_NEIGHBOUR_PINS=$(ECO_NEIGHBOUR_PINS) ECO_PLACEMENT_ESTIMATES=1 \
+	  ECO_SDC=$(CURDIR)/constraints/plover_tile.shift.sdc ECO_SDC_AFTER_PARASITICS=1 ECO_FILLERS_FIRST=1 \
+	  ECO_ROUTE_SETTINGS=$(CURDIR)/flow/plover_tile/global_route.tcl
+	$(TILE_ORFS) FLOW_VARIANT=eco_shift run RUN_SCRIPT=$(CURDIR)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=5_5_net_names \
+	  NET_NAMES_DB=$(TILE_ECO_SHIFT)/5_route.odb
+
+$(TILE_ECO_SHIFT)/6_final.odb: $(TILE_ECO_SHIFT)/5_route.odb
+	$(TILE_ORFS) FLOW_VARIANT=eco_shift do-finish
+
 # then slew, setup and hold in the functional mode on that layout, as the flow variant eco, with the same script as
-# the cluster's
+# the cluster's. The resizer read a scan path's hold 9.3 ps better on its estimates than the extraction did (run t14:
+# -2.4 ps at FF after a round with a 5 ps margin that changed nothing), so the margin is 12 ps.
 TILE_ECO = $(TILE_WORK)/results/asap7/plover_tile/eco
 TILE_ECO_REPORTS = $(TILE_WORK)/reports/asap7/plover_tile/eco
-TILE_ECO_HOLD_MARGIN = 5
+TILE_ECO_HOLD_MARGIN = 12
 TILE_ECO_SETUP_MARGIN = 5
 
 .PHONY: tile-eco
 tile-eco: $(TILE_ECO_REPORTS)/6_final_func.rpt
 
-$(TILE_ECO)/5_route.odb: $(TILE_ECO_TEST)/6_final.odb flow/lib/eco.tcl flow/lib/net_names.tcl
+$(TILE_ECO)/5_route.odb: $(TILE_ECO_SHIFT)/6_final.odb flow/lib/eco.tcl flow/lib/net_names.tcl
 	mkdir -p $(TILE_ECO) $(TILE_ECO_REPORTS) $(TILE_WORK)/logs/asap7/plover_tile/eco
 	cp $(TILE_RESULTS)/scan_chains.txt $(TILE_ECO)/scan_chains.txt
 	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SOURCE_DB=$(TILE_ECO_TEST)/5_route.odb ECO_SOURCE_SPEF=$(TILE_ECO_TEST)/6_final.spef \
+	  ECO_SOURCE_DB=$(TILE_ECO_SHIFT)/5_route.odb ECO_SOURCE_SPEF=$(TILE_ECO_SHIFT)/6_final.spef \
 	  ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) ECO_NEIGHBOUR_PINS=$(ECO_NEIGHBOUR_PINS) \
 	  ECO_SLEW_CORNERS="slow fast" ECO_SLEW_SPLIT_CORNERS="slow fast" ECO_PLACEMENT_ESTIMATES=1 \
 	  ECO_SDC=$(CURDIR)/constraints/plover_tile.func.sdc ECO_SDC_AFTER_PARASITICS=1 ECO_FILLERS_FIRST=1 \
