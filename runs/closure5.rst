@@ -64,3 +64,49 @@ func setup +20.0 ps, hold +22.0 ps at SS and +9.7 ps at FF. The stage
 reports now read the constraints after their parasitics, and the tile's ECO
 does too (``ECO_SDC_AFTER_PARASITICS``). The cluster's ECO rounds keep the
 old order, so its signed-off layout rebuilds as it was.
+
+Route and ECO
+-------------
+
+Detailed route of t14 took 28 minutes and ended with no violation (7,569
+at its first pass). The flow's final report on the routed base gave func
+setup +50.9 ps and hold -7.0 ps at SS and -26.2 ps at FF, and shift hold
+-163.4 ps at SS.
+
+The capture-mode hold round (``eco_test``, 10 ps margin) found 49
+endpoints under 0 ps at SS (worst -158.6 ps) and 47 at FF, changed 369
+cells and rerouted 1,325 nets to no violation. The functional round
+(``eco``) first stopped at its first repair on EST-0104 (inconsistent
+parasitics state). The capture round's database holds its fillers tied to
+the supply (127,296 fillers with 254,592 connected pins, against none on the
+routed base), and removing them once the placement estimates were in marked
+the supply nets' parasitics invalid. Removing them first
+(``ECO_FILLERS_FIRST``) let the round run: it found nothing over the slew
+limit and one hold endpoint at -2.4 ps at FF, which its estimates read at
++7.0 ps, and changed no cell. The flow's final report on that layout
+(kept as ``eco_t14a``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, SS
+     - hold, SS
+     - hold, FF
+   * - func, mbist
+     - +34.3 ps
+     - +11.2 ps
+     - -2.4 ps (``east_data[15]/SI``, a scan path)
+   * - shift
+     - +873.8 ps
+     - -20.0 ps (``scan_in[39]`` into the ring chain)
+     - -3.1 ps
+   * - capture
+     - +873.8 ps
+     - -15.4 ps (the same path)
+     - -2.4 ps
+
+The capture round had repaired ``scan_in[39]`` with its margin on placement
+estimates, and the reroute after it lost that margin. A shift-mode round
+(``eco_shift``, 12 ps margin) now stands between the capture and functional
+rounds, and the functional round's margin is 12 ps.

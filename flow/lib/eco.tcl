@@ -19,6 +19,30 @@ set block [ord::get_db_block]
 if {[info exists ::env(ECO_FILLERS_FIRST)]} {
   remove_fillers
 }
+
+# The tile's tree stage splits wide clock leaves and only then hangs the clock gates' and SRAMs' clock pins on their
+# nearest leaves, and one leaf of the west spine tree then spanned 61 by 73 um over 28 pins, with 117.4 ps of clock
+# pin slew at typical against 60 ps (sign-off run t14a). With ECO_CLOCK_LEAVES naming that split script, the leaves
+# are split again here, before any parasitics are read, and the split leaves and their copies are routed again.
+set leaf_sinks [dict create]
+set leaf_copies [dict create]
+if {[info exists ::env(ECO_CLOCK_LEAVES)]} {
+  set names_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set names_before [$inst getName] 1
+  }
+  foreach net [$block getNets] {
+    if {[string match clknet_leaf_* [$net getName]]} {
+      dict set leaf_sinks [$net getName] [llength [$net getITerms]]
+    }
+  }
+  source $::env(ECO_CLOCK_LEAVES)
+  foreach inst [$block getInsts] {
+    if {![dict exists $names_before [$inst getName]]} {
+      dict set leaf_copies [$inst getName] 1
+    }
+  }
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -63,6 +87,7 @@ hold_summary "before"
 # every cell as it stands, so that the changed ones can be found afterwards
 set before [dict create]
 foreach inst [$block getInsts] {
+  if {[dict exists $leaf_copies [$inst getName]]} continue
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
@@ -286,6 +311,12 @@ foreach inst $changed_cells {
           [llength [$net getITerms]] > $::env(ECO_NEIGHBOUR_PINS)} continue
       dict set changed_nets [$net getName] $net
     }
+  }
+}
+dict for {name count} $leaf_sinks {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] != $count} {
+    dict set changed_nets $name $net
   }
 }
 foreach net [dict values $changed_nets] {
