@@ -292,13 +292,23 @@ foreach inst [$block getInsts] {
   lappend changed_cells $inst
 }
 set changed_nets [dict create]
+# With ECO_NEIGHBOUR_ROWS the rows above and below count too. The tile's functional round stopped on DRT-1231 at the
+# SI pin of a weight register flop whose nets had kept their wires (run t14).
+set row_offsets {0}
+if {[info exists ::env(ECO_NEIGHBOUR_ROWS)]} {
+  set row_offsets {0 -1 1}
+}
 foreach inst $changed_cells {
   set box [$inst getBBox]
   set neighbours [list $inst]
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x0 x1 other
-    if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
-      lappend neighbours $other
+  foreach offset $row_offsets {
+    set row [expr {[$box yMin] + $offset * [$box dy]}]
+    if {![dict exists $rows $row]} continue
+    foreach entry [dict get $rows $row] {
+      lassign $entry x0 x1 other
+      if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
+        lappend neighbours $other
+      }
     }
   }
   foreach cell $neighbours {
