@@ -110,3 +110,47 @@ The capture round had repaired ``scan_in[39]`` with its margin on placement
 estimates, and the reroute after it lost that margin. A shift-mode round
 (``eco_shift``, 12 ps margin) now stands between the capture and functional
 rounds, and the functional round's margin is 12 ps.
+
+Sign-off of the first ECO layout (t14a)
+---------------------------------------
+
+A whole sign-off run on that layout (``signoff run signoff/plover_tile.toml
+-D variant=eco_t14a -j 6``) was stopped by mistake after 25 of its checks,
+before ``drc``, ``levels``, ``goals`` and ``record``. What it reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - t14a
+   * - electrical
+     - passes (its pending row from t12s was stale)
+   * - slack
+     - hold only, two paths: ``scan_in[39]`` into the ring chain at
+       -12.5 ps at SS in shift and capture, and the scan path
+       ``u_crossbar.gd_data[250]`` to ``east_data[15]/SI`` at -2.4 ps at FF
+   * - clocks
+     - clock-pin slew 117.4 ps at typical against 60 ps on 22 pins of one
+       leaf of the west spine tree; port skew passes
+   * - ir
+     - 1.59% VDD, 1.56% VSS against the 1.8% share
+   * - power, lvs, routing, equiv, gatesim, bench, crossings, macros, grid
+     - pass
+
+The clock-pin slew has one cause. The tree stage splits leaves wider than
+60 um (``clock_leaves.tcl``) and only then hangs the clock pins that it held
+back, the clock gates' and SRAMs', on their nearest leaves. The 16 weight
+register gates put several of them on the leaves beside the weight SRAMs,
+and leaf ``clknet_leaf_46_clock_spine_west`` came to span 61 by 73 um (x 152
+to 213 um) over 28 pins, two of them east of the SRAMs. Running the split
+after the hanging would mend this at the tree stage, but would change the
+tree that t14 is built on, so the functional ECO round splits the leaves
+again instead (``ECO_CLOCK_LEAVES``), before any parasitics are read::
+
+   [INFO FLW-0938] clknet_leaf_46_clock_spine_west: 135.0 um wide, 2 of 27 sinks to clkbuf_leaf_46_clock_spine_west_split_1
+   [INFO FLW-0939] 5 leaves split at 60.0 um
+
+The first such round stopped in detailed route on DRT-1231 at
+``u_sequencer.g_weight_slice[0].east_data[12]/SI``, a pin whose nets had
+kept their wires. The round now takes up the wires of the cells in the rows
+above and below each new cell as well (``ECO_NEIGHBOUR_ROWS``).

@@ -302,7 +302,7 @@ foreach inst $changed_cells {
   set box [$inst getBBox]
   set neighbours [list $inst]
   foreach offset $row_offsets {
-    set row [expr {[$box yMin] + $offset * [$box dy]}]
+    set row [expr {[$box yMin] + $offset * [$box getDY]}]
     if {![dict exists $rows $row]} continue
     foreach entry [dict get $rows $row] {
       lassign $entry x0 x1 other
