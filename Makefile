@@ -445,7 +445,7 @@ TILE_ECO_SETUP_MARGIN = 5
 .PHONY: tile-eco
 tile-eco: $(TILE_ECO_REPORTS)/6_final_func.rpt
 
-$(TILE_ECO)/5_route.odb: $(TILE_ECO_SHIFT)/6_final.odb flow/lib/eco.tcl flow/lib/net_names.tcl flow/plover_tile/clock_leaves.tcl
+$(TILE_ECO)/5_route.odb: $(TILE_ECO_SHIFT)/6_final.odb flow/lib/eco.tcl flow/lib/net_names.tcl
 	mkdir -p $(TILE_ECO) $(TILE_ECO_REPORTS) $(TILE_WORK)/logs/asap7/plover_tile/eco
 	cp $(TILE_RESULTS)/scan_chains.txt $(TILE_ECO)/scan_chains.txt
 	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
@@ -453,7 +453,6 @@ $(TILE_ECO)/5_route.odb: $(TILE_ECO_SHIFT)/6_final.odb flow/lib/eco.tcl flow/lib
 	  ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) ECO_NEIGHBOUR_PINS=$(ECO_NEIGHBOUR_PINS) \
 	  ECO_SLEW_CORNERS="slow fast" ECO_SLEW_SPLIT_CORNERS="slow fast" ECO_PLACEMENT_ESTIMATES=1 \
 	  ECO_SDC=$(CURDIR)/constraints/plover_tile.func.sdc ECO_SDC_AFTER_PARASITICS=1 ECO_FILLERS_FIRST=1 \
-	  ECO_CLOCK_LEAVES=$(CURDIR)/flow/plover_tile/clock_leaves.tcl ECO_NEIGHBOUR_ROWS=1 \
 	  ECO_ROUTE_SETTINGS=$(CURDIR)/flow/plover_tile/global_route.tcl
 	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=5_5_net_names \
 	  NET_NAMES_DB=$(TILE_ECO)/5_route.odb

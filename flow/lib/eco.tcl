@@ -19,30 +19,6 @@ set block [ord::get_db_block]
 if {[info exists ::env(ECO_FILLERS_FIRST)]} {
   remove_fillers
 }
-
-# The tile's tree stage splits wide clock leaves and only then hangs the clock gates' and SRAMs' clock pins on their
-# nearest leaves, and one leaf of the west spine tree then spanned 61 by 73 um over 28 pins, with 117.4 ps of clock
-# pin slew at typical against 60 ps (sign-off run t14a). With ECO_CLOCK_LEAVES naming that split script, the leaves
-# are split again here, before any parasitics are read, and the split leaves and their copies are routed again.
-set leaf_sinks [dict create]
-set leaf_copies [dict create]
-if {[info exists ::env(ECO_CLOCK_LEAVES)]} {
-  set names_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set names_before [$inst getName] 1
-  }
-  foreach net [$block getNets] {
-    if {[string match clknet_leaf_* [$net getName]]} {
-      dict set leaf_sinks [$net getName] [llength [$net getITerms]]
-    }
-  }
-  source $::env(ECO_CLOCK_LEAVES)
-  foreach inst [$block getInsts] {
-    if {![dict exists $names_before [$inst getName]]} {
-      dict set leaf_copies [$inst getName] 1
-    }
-  }
-}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -87,7 +63,6 @@ hold_summary "before"
 # every cell as it stands, so that the changed ones can be found afterwards
 set before [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $leaf_copies [$inst getName]]} continue
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
@@ -292,23 +267,13 @@ foreach inst [$block getInsts] {
   lappend changed_cells $inst
 }
 set changed_nets [dict create]
-# With ECO_NEIGHBOUR_ROWS the rows above and below count too. The tile's functional round stopped on DRT-1231 at the
-# SI pin of a weight register flop whose nets had kept their wires (run t14).
-set row_offsets {0}
-if {[info exists ::env(ECO_NEIGHBOUR_ROWS)]} {
-  set row_offsets {0 -1 1}
-}
 foreach inst $changed_cells {
   set box [$inst getBBox]
   set neighbours [list $inst]
-  foreach offset $row_offsets {
-    set row [expr {[$box yMin] + $offset * [$box getDY]}]
-    if {![dict exists $rows $row]} continue
-    foreach entry [dict get $rows $row] {
-      lassign $entry x0 x1 other
-      if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
-        lappend neighbours $other
-      }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x0 x1 other
+    if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
+      lappend neighbours $other
     }
   }
   foreach cell $neighbours {
@@ -321,12 +286,6 @@ foreach inst $changed_cells {
           [llength [$net getITerms]] > $::env(ECO_NEIGHBOUR_PINS)} continue
       dict set changed_nets [$net getName] $net
     }
-  }
-}
-dict for {name count} $leaf_sinks {
-  set net [$block findNet $name]
-  if {[llength [$net getITerms]] != $count} {
-    dict set changed_nets $name $net
   }
 }
 foreach net [dict values $changed_nets] {
