@@ -152,5 +152,8 @@ again instead (``ECO_CLOCK_LEAVES``), before any parasitics are read::
 
 The first such round stopped in detailed route on DRT-1231 at
 ``u_sequencer.g_weight_slice[0].east_data[12]/SI``, a pin whose nets had
-kept their wires. The round now takes up the wires of the cells in the rows
-above and below each new cell as well (``ECO_NEIGHBOUR_ROWS``).
+kept their wires. A second round that also took up the wires of the cells
+in the rows above and below each new cell stopped on the same pin. The split
+was then taken out of the ECO, so the final layout keeps that leaf, and the
+clock-pin slew stays open with its cause in ``signoff/pending``. The fix for
+the next tree is to run the leaf split after the held-back pins are hung.
