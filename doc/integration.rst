@@ -160,9 +160,10 @@ The clusters take the muxed core clock (``u_core_clock_mux``) on their
 Insertion delay
 ^^^^^^^^^^^^^^^
 
-The table gives the mean arrival of the active edge at the clock pins of the
-registers on port paths, as sign-off run t12s reports it for the port skew
-check. The port budgets count from this mean. A cluster register is clocked
+The table gives the mean arrival of the active edge at the tile's register
+clock pins, as sign-off run t14s reports it for the port skew check, where
+every port register lies within its limit of that mean. The port budgets
+count from this mean. A cluster register is clocked
 later than its cluster's ``clk`` pin by the cluster's own figure, which the
 cluster's hand-off Liberty views carry as their clock tree paths.
 
@@ -179,31 +180,31 @@ cluster's hand-off Liberty views carry as their clock tree paths.
    * - ``clk``
      - 770 stream and neighbor-link port registers
      - func, mbist
-     - 581.3
-     - 430.1
-     - 342.7
-     - t12s
+     - 500.0
+     - 369.3
+     - 294.2
+     - t14s
    * - ``ring_clk``
      - 34 ring port registers
      - func, mbist
-     - 827.6
-     - 600.4
-     - 466.6
-     - t12s
+     - 735.1
+     - 533.4
+     - 414.7
+     - t14s
    * - ``scan_clk``
-     - 819 port registers of both domains
+     - 815 port registers of both domains
      - shift, capture
-     - 721.1
-     - 535.1
-     - 428.0
-     - t12s
+     - 642.9
+     - 479.6
+     - 385.8
+     - t14s
    * - ``clk`` from the cluster's pin
      - cluster, earliest to latest
      - all
-     - 146.2 to 261.2
-     - 109.6 to 213.5
-     - 88.8 to 190.4
-     - hand-off Liberty of round 3
+     - 145.9 to 260.9
+     - 109.3 to 213.1
+     - 88.5 to 190.1
+     - hand-off Liberty of round 6
 
 Resets
 ------
@@ -239,12 +240,11 @@ pins.
 
 The figures below are those of the current flow scripts for the tile's grid
 (its power grid and bump steps), with the setting that holds each where there
-is one. Layouts t6, t7 and the final layout t12 were built with this grid,
-and their sign-off runs t6s, t7s and t12s read 1.58%, 1.76% and 1.58% of drop
-on VDD and 1.55%, 1.74% and 1.55% on VSS at the workload's power. Their M7
-straps are 0.70 um wide, over the deck's 0.64 um maximum (rule M7.W.2, open
-in t12s). The flow now draws them 0.64 um wide, which reads 1.59% and 1.56%
-on the next layout's placement, and no layout with that grid is routed yet. Layout t5b was
+is one. The final layout t14 was built with this grid, and its sign-off run
+t14s reads 1.59% of drop on VDD and 1.56% on VSS at the workload's power,
+with no DRC marker. Layouts t6, t7 and t12 had the same grid with M7 straps
+of 0.70 um, over the deck's 0.64 um maximum (rule M7.W.2), and read 1.58%,
+1.76% and 1.58% on VDD. Layout t5b was
 built with an earlier grid of one 1.6 um M9 strap under each bump column and
 1.6 um M8 pairs every 25 um, and read 8.71% and 7.01%.
 
@@ -275,7 +275,7 @@ built with an earlier grid of one 1.6 um M9 strap under each bump column and
      - the same straps and pitch as M9
      - ``TILE_WIDE_STRAP``, ``TILE_WIDE_PITCH``
    * - M7 (vertical)
-     - VDD and VSS pairs of 0.64 um straps (0.70 um in layout t12), 0.88 um
+     - VDD and VSS pairs of 0.64 um straps, 0.88 um
        centre to centre, on the west clusters' centre column and on the east clusters' centre column,
        each repeated every M7 band period
      -

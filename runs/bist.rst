@@ -121,6 +121,21 @@ commit 4abc7b4, in 660 s of wall time for its four runs::
 In the clean run all 19 SRAMs pass. In each stuck run the SRAM with the
 stuck bit fails and the other 18 pass.
 
+Tile, layout t14
+----------------
+
+Layout t14 carries the weight registers in two copies. ``make tile-bist``
+ran on the netlists of sign-off runs t14s (the tile, md5 be63ef7b6efe) and
+s10 (the cluster, md5 f079beef5b2c), with the scripts of commit 032f527, in
+926 s of wall time for its four runs, with the same results as on t12::
+
+   clean: BIST ring: STATUS reads 0400, done within 20615 clk cycles
+   clean: BIST ring: BIST_FAIL_BANKS 0000, BIST_FAIL_SPINE 0000
+   clean: BIST PASS
+   stuck_cluster_2_sram_1: BIST ring: BIST_FAIL_BANKS 0200, BIST_FAIL_SPINE 0000
+   stuck_weight_sram_1: BIST ring: BIST_FAIL_BANKS 0000, BIST_FAIL_SPINE 0002
+   stuck_neighbor_sram: BIST ring: BIST_FAIL_BANKS 0000, BIST_FAIL_SPINE 0004
+
 Tile
 ----
 

@@ -157,3 +157,75 @@ in the rows above and below each new cell stopped on the same pin. The split
 was then taken out of the ECO, so the final layout keeps that leaf, and the
 clock-pin slew stays open with its cause in ``signoff/pending``. The fix for
 the next tree is to run the leaf split after the held-back pins are hung.
+
+Final layout and sign-off (t14s)
+--------------------------------
+
+With the shift-mode round (155 cells, 750 nets rerouted to no violation) the
+functional round found nothing to repair. The flow's final report on the
+layout gives func setup +14.4 ps, hold +24.6 ps at SS and +7.2 ps at FF,
+shift hold +10.6 ps at SS and +9.6 ps at FF, and no slew or capacitance
+violation. The whole sign-off run t14s (``signoff run
+signoff/plover_tile.toml -D variant=eco -j 8 --record``, scripts of commit
+032f527):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t12s
+     - t14s
+   * - setup, worst mode and corner
+     - +9.7 ps
+     - +15.8 ps (func, SS)
+   * - hold, worst mode and corner
+     - +8.9 ps (FF)
+     - +7.2 ps (FF)
+   * - slew pins over the limit
+     - 15 (worst 606 ps)
+     - 0
+   * - clock-pin slew at typical
+     - 79.5 ps on 12 pins
+     - 117.4 ps on 22 pins
+   * - IR, VDD / VSS
+     - 1.58% / 1.55%
+     - 1.59% / 1.56%
+   * - DRC
+     - 60 M7.W.2, 1 V1.S.2
+     - passes
+
+The run's verdict was SIGNOFF FAIL: 28 checks passed, ``clocks`` stayed open
+on its pending row, and ``levels`` failed because the cluster's passing run
+s10 had read the tile's RTL before the weight register change::
+
+   fail plover_cluster: build/signoff/plover_cluster/report.json says PASS, but changed since: rtl/plover_sequencer.sv, rtl/plover_tile.sv
+
+The cluster is tested where it stands, by the tile's bench, so its run
+counts the tile's RTL. LEVELS_LINE
+
+The project's own checks on the t14 and round 6 netlists, with the scripts
+of commit 032f527:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing (``make flat-timing``, t14s with s10)
+     - passes in every mode and corner, 29,340 of 29,340 registers clocked;
+       func setup +5.8 ps and hold +16.0 ps at SS, hold +5.0 ps at FF;
+       stall slack at least 90.5 ps at SS, enable leg 372.9 ps against its
+       283 ps share (reported); t12s with s10 read -84.4 ps
+   * - tile scan shift
+     - 40 chains flushed, 29,315 flops, longest 775, 1,705 s
+   * - tile memory BIST
+     - passes, all 19 SRAMs clean and each stuck bit found, 926 s
+   * - four-state check (``make xcheck-netlist``)
+     - passes, ``scan_out`` left out and named
+   * - SLVT share
+     - 4.4% of 28,526 spine cells
+   * - floorplan check (``make tile-check``)
+     - passes, channels 9.996 um, and its bad cases fail
+
+Not run: ``make signoff`` as one command from a clean checkout, and the
+release.

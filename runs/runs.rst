@@ -498,6 +498,26 @@ figure here is an estimate until sign-off.
      - 0
      - 0 router violations (28 min)
      - 28,002 spine cells; 4 slew pins in the flow's final report
+   * - t14a
+     - tile
+     - 25b69d2
+     - ECO, capture and functional rounds
+     - +34.3
+     - 0
+     - FF -2.4 (func); shift SS -20.0
+     - 0
+     - 0 router violations
+     - capture round 369 cells, functional round none; sign-off run stopped after 25 checks: hold on two paths, clock-pin slew 117.4 ps at TT, electrical, IR 1.59%/1.56% and DRC (a run of its own) pass
+   * - t14
+     - tile
+     - 032f527
+     - ECO, capture, shift and functional rounds
+     - +14.4
+     - 0
+     - SS +24.6, FF +7.2; shift SS +10.6, FF +9.6
+     - 0
+     - 0 router violations
+     - shift round 155 cells, functional round none; two functional rounds with a clock leaf split stopped on DRT-1231; 28,526 spine cells, SLVT 4.4%
 
 Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2),
 ``cluster_cts.rst`` (c5, c6), ``cluster_route.rst`` (c7 to c9, s1, s2),
@@ -507,9 +527,9 @@ Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2),
 tree; its miss came from the same two causes that t4 shows.
 The layout pictures are ``plover_cluster_place.png`` (c2),
 ``plover_tile_place.png`` (t1), ``plover_cluster_route.png`` (c17, ECO round 6) and
-``plover_tile_route.png`` (t11). ``make ir-maps`` drew the IR maps
+``plover_tile_route.png`` (t14). ``make ir-maps`` drew the IR maps
 ``plover_cluster_ir_VDD.png`` and ``plover_cluster_ir_VSS.png`` from s10
 (worst 0.481% and 0.482% of 0.7 V, red at the 0.6% share) and
-``plover_tile_ir_VDD.png`` and ``plover_tile_ir_VSS.png`` from the second
-t12s run (worst 1.580% and 1.547%, red at the 1.8% share), at the workload's power.
+``plover_tile_ir_VDD.png`` and ``plover_tile_ir_VSS.png`` from t14s
+(worst 1.586% and 1.561%, red at the 1.8% share), at the workload's power.
 The tile's drop is highest beside the weight SRAMs at the spine's centre.
