@@ -201,7 +201,10 @@ s10 had read the tile's RTL before the weight register change::
    fail plover_cluster: build/signoff/plover_cluster/report.json says PASS, but changed since: rtl/plover_sequencer.sv, rtl/plover_tile.sv
 
 The cluster is tested where it stands, by the tile's bench, so its run
-counts the tile's RTL. LEVELS_LINE
+counts the tile's RTL. The cluster's whole run was repeated on the same
+netlist (s11, ``signoff run signoff/plover_cluster.toml -D variant=eco6 -j 12
+--record``): SIGNOFF PASS, 29 checks, with the figures of s10. The tile's
+``levels`` check then passes (``--only levels``).
 
 The project's own checks on the t14 and round 6 netlists, with the scripts
 of commit 032f527:

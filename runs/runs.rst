@@ -518,6 +518,26 @@ figure here is an estimate until sign-off.
      - 0
      - 0 router violations
      - shift round 155 cells, functional round none; two functional rounds with a clock leaf split stopped on DRT-1231; 28,526 spine cells, SLVT 4.4%
+   * - t14s
+     - tile
+     - 032f527
+     - sign-off, ECO layout
+     - +15.8
+     - 0
+     - FF +7.2
+     - 0
+     - pass
+     - SIGNOFF FAIL: 28 passed, clocks open (117.4 ps at TT on 22 pins), levels failed on the cluster's run s10 (before the weight register change); IR 1.59%/1.56%; power 231.7 mW
+   * - s11
+     - cluster
+     - 7e6dbe9
+     - sign-off, round 6 again
+     - +1.6
+     - 0
+     - FF +5.0
+     - 0
+     - pass
+     - SIGNOFF PASS, 29 checks, on the tile's new RTL; the tile's levels check then passes
 
 Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2),
 ``cluster_cts.rst`` (c5, c6), ``cluster_route.rst`` (c7 to c9, s1, s2),

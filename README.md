@@ -20,11 +20,15 @@ its way to a cluster. That one change to the RTL after the freeze (design
 review rows R18 and R19) took the tile's global route from about 100
 overflowed edges to none. In the tile's whole sign-off run t14s, setup and
 hold pass in every mode at SS, TT and FF, and so do slew, IR (1.59% and
-1.56% of the 1.8% share), DRC, LVS, the bench, equivalence and power. It
-stays **SIGNOFF OPEN** on one check: the clock-pin slew at typical is
-117.4 ps against 60 ps on 22 pins of one clock leaf beside the weight
-SRAMs, which the tree stage widened when it hung the new weight register
-clock gates on it. Flat timing across both levels passes in every mode. The
+1.56% of the 1.8% share), DRC, LVS, the bench, equivalence and power; 28
+checks pass. One check is open: the clock-pin slew at typical is 117.4 ps
+against 60 ps on 22 pins of one clock leaf beside the weight SRAMs, which
+the tree stage widened when it hung the new weight register clock gates on
+it. The run's `levels` check failed because the cluster's run s10 had read
+the tile's RTL before the weight register change. The cluster's whole run was repeated on the same netlist as s11 (SIGNOFF
+PASS, 29 checks), and the tile's `levels` check then passes
+(`--only levels`). Flat timing
+across both levels passes in every mode. The
 RTL was frozen at commit f4031cc, and the weight registers changed after it
 at commit 573c1d4. Figures come from the scripts of the commits that first
 record them in the run records, and the README's figures are those of the
@@ -182,7 +186,8 @@ memory BIST and the SLVT and floorplan checks pass.
 CI (`.ci/run`) takes the cluster through global placement and legalizes it
 without resizing for the floorplan check. On clean clones with an empty
 HOME it passed in 695 s at commit f973382, beside the tile's detailed route,
-in 520 s at commit 1d7c74a, in 535 s at commit cf89e36, and in 557 s at commit c1474c4.
+in 520 s at commit 1d7c74a, in 535 s at commit cf89e36, in 557 s at commit c1474c4, in 684 s at
+commit 5f0d410 (after the weight register change) and in 735 s at commit 7e6dbe9.
 
 Open, each with its figure in `signoff/pending` and the run records:
 
@@ -198,7 +203,7 @@ Open, each with its figure in `signoff/pending` and the run records:
   when a point's beats and the end of a layer come, by one cycle, which the
   interface manual leaves free (see below).
 - `make signoff` from a clean checkout has not been run as one command. The
-  cluster's figures come from its earlier rebuild by make (c17, s10) and
+  cluster's figures come from its earlier rebuild by make (c17, s10, s11) and
   the tile's from make targets run one at a time in one build folder
   (`runs/closure5.rst`). Edits to `flow/lib/eco.tcl` that only added steps
   gated to later rounds left the cluster's ECO rounds and the tile's
