@@ -25,11 +25,10 @@ checks pass. One check is open: the clock-pin slew at typical is 117.4 ps
 against 60 ps on 22 pins of one clock leaf beside the weight SRAMs, which
 the tree stage widened when it hung the new weight register clock gates on
 it. The run's `levels` check failed because the cluster's run s10 had read
-the tile's RTL before the weight register change. The cluster's whole run was repeated on the same netlist as s11 (SIGNOFF
-PASS, 29 checks), and the tile's `levels` check then passes
-(`--only levels`). Flat timing
-across both levels passes in every mode. The
-RTL was frozen at commit f4031cc, and the weight registers changed after it
+the tile's RTL before the weight register change. The cluster's whole run
+was repeated on the same netlist as s11 (SIGNOFF PASS, 29 checks), and the
+tile's `levels` check then passes (`--only levels`). Flat timing across both
+levels passes in every mode. The RTL was frozen at commit f4031cc, and the weight registers changed after it
 at commit 573c1d4. Figures come from the scripts of the commits that first
 record them in the run records, and the README's figures are those of the
 runs named beside them, at commit 032f527 for the tile.
@@ -37,7 +36,7 @@ runs named beside them, at commit 032f527 for the tile.
 ## Targets
 
 Figures name their run in [runs/runs.rst](runs/runs.rst) and the run
-records (`runs/closure.rst` to `runs/closure4.rst`).
+records (`runs/closure.rst` to `runs/closure5.rst`).
 SRAM timing and the SRAMs' IR currents rest on the kit's typical-only
 abstract model and are estimates.
 
@@ -49,8 +48,8 @@ abstract model and are estimates.
 | SLVT share | <= 35% of cells | cluster 11.5% of 56,566 (round 6), spine 4.4% of 28,526 (t14) (`make cluster-vt tile-vt`) | met |
 | cluster utilization at RTL freeze | 54% | 54.0% (12,467.7 um² of cells and SRAMs on 23,090 um² of core at the freeze netlist) | met, outline derived in the specification |
 | channels between clusters | <= 12 um | 9.996 um (`make tile-check`, t14) | met |
-| gather latency, no bank conflict | <= 9 cycles | 7 (goal in t12s) | met |
-| workload, 16 points a cluster | <= 35,200 cycles | 34,934 (goal in t12s) | met |
+| gather latency, no bank conflict | <= 9 cycles | 7 (goal in t14s) | met |
+| workload, 16 points a cluster | <= 35,200 cycles | 34,934 (goal in t14s) | met |
 | cells | cluster 56,000, tile 30,000 | cluster 52,443 at synthesis, 56,566 routed (round 6); spine 28,526 routed (t14) | within limits |
 
 ## Using it
@@ -117,7 +116,8 @@ tile's landing points. The tile's M8 and M9 carry 1.9 um pairs every 6 um,
 M7 pairs stand on the clusters' centre columns, and the bumps alternate in
 rows and columns. The tile's sign-off runs read 1.58% on VDD and 1.55% on
 VSS against the 1.8% share on layout t6 (t6s), 1.76% and 1.74% on t7 (t7s),
-and 1.58% and 1.55% on the final layout t12 (t12s).
+1.58% and 1.55% on t12 (t12s), and 1.59% and 1.56% on the final layout t14
+with its M7 straps at the deck's 0.64 um (t14s).
 
 South-edge test pins. The test controls and the chains of the east clusters
 enter at the foot of the channel, and the ring, `scan_clk` and the chains of
