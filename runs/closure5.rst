@@ -204,7 +204,10 @@ The cluster is tested where it stands, by the tile's bench, so its run
 counts the tile's RTL. The cluster's whole run was repeated on the same
 netlist (s11, ``signoff run signoff/plover_cluster.toml -D variant=eco6 -j 12
 --record``): SIGNOFF PASS, 29 checks, with the figures of s10. The tile's
-``levels`` check then passes (``--only levels``).
+``levels`` check then passes (``--only levels``), and the tile's whole run
+repeated after it (t14s2, ``-j 12 --record``, the same layout) gives::
+
+   SIGNOFF OPEN plover_tile (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, faults, record
 
 The project's own checks on the t14 and round 6 netlists, with the scripts
 of commit 032f527:

@@ -538,6 +538,16 @@ figure here is an estimate until sign-off.
      - 0
      - pass
      - SIGNOFF PASS, 29 checks, on the tile's new RTL; the tile's levels check then passes
+   * - t14s2
+     - tile
+     - 860f76d
+     - sign-off, ECO layout again
+     - +15.8
+     - 0
+     - FF +7.2
+     - 0
+     - pass
+     - SIGNOFF OPEN: 29 passed, open clocks only (117.4 ps at TT on 22 pins)
 
 Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2),
 ``cluster_cts.rst`` (c5, c6), ``cluster_route.rst`` (c7 to c9, s1, s2),

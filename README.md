@@ -27,7 +27,8 @@ the tree stage widened when it hung the new weight register clock gates on
 it. The run's `levels` check failed because the cluster's run s10 had read
 the tile's RTL before the weight register change. The cluster's whole run
 was repeated on the same netlist as s11 (SIGNOFF PASS, 29 checks), and the
-tile's `levels` check then passes (`--only levels`). Flat timing across both
+tile's whole run repeated after it, t14s2, gives **SIGNOFF OPEN** with 29
+checks passed and only `clocks` open. Flat timing across both
 levels passes in every mode. The RTL was frozen at commit f4031cc, and the weight registers changed after it
 at commit 573c1d4. Figures come from the scripts of the commits that first
 record them in the run records, and the README's figures are those of the
