@@ -188,7 +188,8 @@ CI (`.ci/run`) takes the cluster through global placement and legalizes it
 without resizing for the floorplan check. On clean clones with an empty
 HOME it passed in 695 s at commit f973382, beside the tile's detailed route,
 in 520 s at commit 1d7c74a, in 535 s at commit cf89e36, in 557 s at commit c1474c4, in 684 s at
-commit 5f0d410 (after the weight register change) and in 735 s at commit 7e6dbe9.
+commit 5f0d410 (after the weight register change), in 735 s at commit 7e6dbe9 and in 537 s at
+commit 214eb0a.
 
 Open, each with its figure in `signoff/pending` and the run records:
 
