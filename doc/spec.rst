@@ -616,10 +616,13 @@ clusters are held to 35 um, yet it left leaves up to 108 um wide, where the
 SRAMs push its buffers aside. Their far flops saw 128 ps of clock slew at
 typical against the 60 ps limit. A leaf wider than 60 um (half perimeter) is
 therefore split at the widest gap between its sinks, and the far part gets a
-copy of the leaf buffer, driven from the same net. The split runs before the
-held-back pins are hung, so a leaf can still grow wider afterwards. In
-layout t14 the weight register clock gates widened one west spine leaf to 61
-by 73 um, and its far pins saw 117.4 ps at typical.
+copy of the leaf buffer, driven from the same net. The split runs once before
+the held-back pins are hung, so that they find more leaves near them, and once
+after the stall gates are sized, because each sized gate is moved to the centre
+of its loads and can widen the leaf that it hangs on. In layout t14, with the
+first split only, the weight SRAMs' stall gate and its copy stood up to 49 um
+from their leaf, which grew to 62 by 73 um, and its far pins saw 117.4 ps at
+typical.
 
 The branches are then balanced at SS on placement parasitics, by BUFx2
 delays ahead of whichever branch is early, until the mean arrivals are within

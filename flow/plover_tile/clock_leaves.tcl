@@ -85,19 +85,23 @@ proc leaf_split {block net limit} {
   return 1
 }
 
-set splits 0
-foreach pass {1 2 3} {
-  set leaves {}
-  foreach net [$block getNets] {
-    if {[string match clknet_leaf_* [$net getName]]} {
-      lappend leaves $net
+proc split_wide_leaves {block limit} {
+  set splits 0
+  foreach pass {1 2 3} {
+    set leaves {}
+    foreach net [$block getNets] {
+      if {[string match clknet_leaf_* [$net getName]]} {
+        lappend leaves $net
+      }
     }
+    set split_now 0
+    foreach net $leaves {
+      incr split_now [leaf_split $block $net $limit]
+    }
+    incr splits $split_now
+    if {$split_now == 0} break
   }
-  set split_now 0
-  foreach net $leaves {
-    incr split_now [leaf_split $block $net $leaf_limit]
-  }
-  incr splits $split_now
-  if {$split_now == 0} break
+  utl::info FLW 939 "$splits leaves split at [ord::dbu_to_microns $limit] um"
 }
-utl::info FLW 939 "$splits leaves split at [ord::dbu_to_microns $leaf_limit] um"
+
+split_wide_leaves $block $leaf_limit

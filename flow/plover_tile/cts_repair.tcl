@@ -72,6 +72,13 @@ estimate_parasitics -placement
 # stall clock gates, with the tree's slew at their clock pins, then the trunk's two branches; both before the test
 # ports are freed, since scan_en would otherwise reach the gated clock pins as data
 source $::env(TILE_FLOW)/size_clock_gates.tcl
+
+# The stall gates stand at the centre of their loads once sized, up to 49 um from the leaf that they were hung on, so
+# that leaf reached 62 x 73 um and its far flops saw 117.4 ps of clock slew at typical against 60 ps (run t14s2). The
+# leaves are split once more with the gates in place.
+split_wide_leaves $block $leaf_limit
+estimate_parasitics -placement
+
 source $::env(TILE_FLOW)/clock_balance.tcl
 read_sdc $::env(TILE_SDC)
 source $::env(PLOVER_ROOT)/flow/lib/free_test_ports.tcl
