@@ -616,13 +616,21 @@ clusters are held to 35 um, yet it left leaves up to 108 um wide, where the
 SRAMs push its buffers aside. Their far flops saw 128 ps of clock slew at
 typical against the 60 ps limit. A leaf wider than 60 um (half perimeter) is
 therefore split at the widest gap between its sinks, and the far part gets a
-copy of the leaf buffer, driven from the same net. The split runs once before
-the held-back pins are hung, so that they find more leaves near them, and once
-after the stall gates are sized, because each sized gate is moved to the centre
-of its loads and can widen the leaf that it hangs on. In layout t14, with the
-first split only, the weight SRAMs' stall gate and its copy stood up to 49 um
-from their leaf, which grew to 62 by 73 um, and its far pins saw 117.4 ps at
-typical.
+copy of the leaf buffer, driven from the same net. The split runs before the
+held-back pins are hung, so that they find more leaves near them.
+
+Each stall gate is then sized and moved to the centre of its loads, and is hung
+again on the leaf nearest to where it now stands. In layout t14 the weight
+SRAMs' stall gate and its copy stayed on the leaf that they were first hung on,
+up to 49 um from its buffer, and the leaf's far pins saw 117.4 ps at typical.
+A second split of that leaf (layout t15) put the copy's input wire on the net
+above and made that net's own flops worse (133.2 ps), so flops are never left
+on a net that drives leaf buffers either. Each is moved to the nearest leaf
+below it. Last, a leaf with more than 30 fF of clock pins is halved, up to
+three times. A leaf of 30 SDFHx1 flops carries 16 fF and sees 40 to 44 ps at
+the slow corner on placement estimates, while the west leaf beside the weight
+SRAMs carried 75.1 fF with nine clock gates (an ICGx8DC clock pin is 5.7 to
+6.7 fF).
 
 The branches are then balanced at SS on placement parasitics, by BUFx2
 delays ahead of whichever branch is early, until the mean arrivals are within

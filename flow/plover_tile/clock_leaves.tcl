@@ -5,6 +5,8 @@
 set block [ord::get_db_block]
 set leaf_limit [ord::microns_to_dbu 60.0]
 
+# a leaf over the width limit is cut at the widest gap between its sinks; one over the slew limit (limit 0) is cut
+# in the middle, since its slew comes from its load
 proc leaf_split {block net limit} {
   set driver ""
   set sinks {}
@@ -23,7 +25,7 @@ proc leaf_split {block net limit} {
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $limit} {
+  if {$limit > 0 && $width + $height <= $limit} {
     return 0
   }
 
@@ -37,6 +39,9 @@ proc leaf_split {block net limit} {
       set widest $gap
       set cut $index
     }
+  }
+  if {$limit == 0} {
+    set cut [expr {[llength $sinks] / 2}]
   }
   set first [lrange $sinks 0 [expr {$cut - 1}]]
   set second [lrange $sinks $cut end]
@@ -85,23 +90,103 @@ proc leaf_split {block net limit} {
   return 1
 }
 
-proc split_wide_leaves {block limit} {
+set splits 0
+foreach pass {1 2 3} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[string match clknet_leaf_* [$net getName]]} {
+      lappend leaves $net
+    }
+  }
+  set split_now 0
+  foreach net $leaves {
+    incr split_now [leaf_split $block $net $leaf_limit]
+  }
+  incr splits $split_now
+  if {$split_now == 0} break
+}
+utl::info FLW 939 "$splits leaves split at [ord::dbu_to_microns $leaf_limit] um"
+
+# clock pin load of a leaf from the library, the larger of the two corners; the timer is not asked, since it kept
+# the slews from before a split on every part of the leaf (run t16)
+proc leaf_pin_load {net} {
+  set load 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin_name "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $::leaf_pin_caps $pin_name]} {
+      set cap 0.0
+      foreach lib_pin [get_lib_pins -quiet */$pin_name] {
+        set cap [expr {max($cap, [get_property $lib_pin capacitance])}]
+      }
+      dict set ::leaf_pin_caps $pin_name $cap
+    }
+    set load [expr {$load + [dict get $::leaf_pin_caps $pin_name]}]
+  }
+  return $load
+}
+set ::leaf_pin_caps [dict create]
+
+proc split_loaded_leaves {block load_limit} {
   set splits 0
   foreach pass {1 2 3} {
-    set leaves {}
+    set loaded {}
     foreach net [$block getNets] {
       if {[string match clknet_leaf_* [$net getName]]} {
-        lappend leaves $net
+        set load [leaf_pin_load $net]
+        if {$load > $load_limit} {
+          lappend loaded $net
+          utl::info FLW 936 [format "%s: %.1f fF of clock pins" [$net getName] $load]
+        }
       }
     }
-    set split_now 0
-    foreach net $leaves {
-      incr split_now [leaf_split $block $net $limit]
+    foreach net $loaded {
+      incr splits [leaf_split $block $net 0]
     }
-    incr splits $split_now
-    if {$split_now == 0} break
+    if {[llength $loaded] == 0} break
   }
-  utl::info FLW 939 "$splits leaves split at [ord::dbu_to_microns $limit] um"
+  utl::info FLW 935 "$splits leaves split at $load_limit fF"
 }
 
-split_wide_leaves $block $leaf_limit
+# The tree builder hangs a few flops on a net that drives leaf buffers. Such a net spans its subtree, and its flops
+# saw up to 133.2 ps at typical (run t15). Each is moved to the nearest leaf below that net.
+proc registers_to_leaves {block} {
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaf_buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match clkbuf_leaf_* [$inst getName]] && ![string match *_sram [$inst getName]]} {
+        lappend leaf_buffers $inst
+      } elseif {[[$inst getMaster] isBlock] || [string match clkload* [$inst getName]]} {
+        continue
+      } elseif {![string match BUF* $master] && ![string match INV* $master]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $leaf_buffers] == 0} continue
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      foreach buffer $leaf_buffers {
+        lassign [[$buffer findITerm Y] getAvgXY] found buffer_x buffer_y
+        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $buffer
+          set best_distance $distance
+        }
+      }
+      set leaf_net [[$best findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      incr moved
+      utl::info FLW 934 [format "%s/%s from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$net getName] [$leaf_net getName] [ord::dbu_to_microns $best_distance]]
+    }
+  }
+  return $moved
+}

@@ -73,10 +73,42 @@ estimate_parasitics -placement
 # ports are freed, since scan_en would otherwise reach the gated clock pins as data
 source $::env(TILE_FLOW)/size_clock_gates.tcl
 
-# The stall gates stand at the centre of their loads once sized, up to 49 um from the leaf that they were hung on, so
-# that leaf reached 62 x 73 um and its far flops saw 117.4 ps of clock slew at typical against 60 ps (run t14s2). The
-# leaves are split once more with the gates in place.
-split_wide_leaves $block $leaf_limit
+# Each sized gate is moved to the centre of its loads, and the weight SRAMs' stall gate and its copy then stood up to
+# 49 um from the leaf that they were hung on. That leaf reached 62 x 73 um, and its far flops saw 117.4 ps of clock
+# slew at typical against 60 ps (run t14s2). Every gate is hung again on the leaf nearest to where it now stands.
+# Splitting that leaf instead put the copy's input wire on the net above, which then reached 177 um and 221.5 ps
+# (run t15).
+dict for {clock clock_leaves} $leaves {
+  dict for {leaf location} $clock_leaves {
+    if {![string match clknet_leaf_* $leaf]} continue
+    foreach iterm [[$block findNet $leaf] getITerms] {
+      if {[$iterm isOutputSignal] || ![string match ICGx* [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      dict for {other other_location} $clock_leaves {
+        if {![string match clknet_leaf_* $other]} continue
+        lassign $other_location leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best ne $leaf} {
+        $iterm disconnect
+        $iterm connect [$block findNet $best]
+        utl::info FLW 933 [format "%s/CLK from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] $leaf $best \
+          [ord::dbu_to_microns $best_distance]]
+      }
+    }
+  }
+}
+
+# The same leaf carried nine large clock gates, and its flops saw 63.4 ps at typical, 90.3 ps at the slow corner on
+# placement estimates (run t15). An ICGx8DC clock pin is 5.7 to 6.7 fF and an SDFHx1 one 0.5 fF, so a leaf of 30 flops
+# carries 16 fF, and such leaves saw 40 to 44 ps there. A leaf with more than 30 fF of clock pins is halved.
+registers_to_leaves $block
+split_loaded_leaves $block 30.0
 estimate_parasitics -placement
 
 source $::env(TILE_FLOW)/clock_balance.tcl
