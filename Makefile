@@ -466,9 +466,34 @@ $(TILE_ECO_REPORTS)/6_final_func.rpt: $(TILE_ECO)/6_final.odb flow/plover_tile/r
 	  $(TILE_REPORT) FLOW_VARIANT=eco REPORT_STAGE=6_final REPORT_MODE=$$mode RUN_LOG_NAME_STEM=6_final_report_$$mode || exit 1; \
 	done
 
+# Last, as the flow variant eco_clock, register clock pins still over the clock slew limit on the routes move to a
+# neighbouring leaf. The limit is taken at the slow corner, where every clock pin's slew is above its typical one.
+TILE_ECO_CLOCK = $(TILE_WORK)/results/asap7/plover_tile/eco_clock
+TILE_ECO_CLOCK_REPORTS = $(TILE_WORK)/reports/asap7/plover_tile/eco_clock
+TILE_ECO_CLOCK_SLEW = 60
+
+.PHONY: tile-eco-clock
+tile-eco-clock: $(TILE_ECO_CLOCK_REPORTS)/6_final_func.rpt
+
+$(TILE_ECO_CLOCK)/5_route.odb: $(TILE_ECO)/6_final.odb flow/plover_tile/eco_clock.tcl
+	mkdir -p $(TILE_ECO_CLOCK) $(TILE_ECO_CLOCK_REPORTS) $(TILE_WORK)/logs/asap7/plover_tile/eco_clock
+	cp $(TILE_RESULTS)/scan_chains.txt $(TILE_ECO_CLOCK)/scan_chains.txt
+	$(TILE_ORFS) FLOW_VARIANT=eco_clock run RUN_SCRIPT=$(CURDIR)/flow/plover_tile/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE_DB=$(TILE_ECO)/5_route.odb ECO_SOURCE_SPEF=$(TILE_ECO)/6_final.spef ECO_CLOCK_SLEW=$(TILE_ECO_CLOCK_SLEW) \
+	  ECO_SDC=$(CURDIR)/constraints/plover_tile.func.sdc ECO_ROUTE_SETTINGS=$(CURDIR)/flow/plover_tile/global_route.tcl
+
+$(TILE_ECO_CLOCK)/6_final.odb: $(TILE_ECO_CLOCK)/5_route.odb
+	$(TILE_ORFS) FLOW_VARIANT=eco_clock do-finish
+	$(TILE_ORFS) FLOW_VARIANT=eco_clock do-gds
+
+$(TILE_ECO_CLOCK_REPORTS)/6_final_func.rpt: $(TILE_ECO_CLOCK)/6_final.odb flow/plover_tile/report_stage.tcl
+	for mode in $(TILE_MODES); do \
+	  $(TILE_REPORT) FLOW_VARIANT=eco_clock REPORT_STAGE=6_final REPORT_MODE=$$mode RUN_LOG_NAME_STEM=6_final_report_$$mode || exit 1; \
+	done
+
 # one corner a session, since several loaded give every view the slow clock-to-output; TILE_FINAL names the results
 # folder of the flow variant that the views come from
-TILE_FINAL = $(TILE_ECO)
+TILE_FINAL = $(TILE_ECO_CLOCK)
 $(TILE_VIEWS)/plover_tile.lef: $(TILE_FINAL)/6_final.odb flow/plover_tile/views.tcl
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow typical fast; do \

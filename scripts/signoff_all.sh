@@ -9,7 +9,7 @@ threads=${SIGNOFF_THREADS:-4}
 cluster_out=$(realpath -m -s ${SIGNOFF_CLUSTER_OUT:-$build/signoff/plover_cluster})
 tile_out=$(realpath -m -s ${SIGNOFF_TILE_OUT:-$build/signoff/plover_tile})
 cluster_final=${CLUSTER_FINAL:-$PWD/$build/flow/plover_cluster/results/asap7/plover_cluster/eco6}
-tile_final=${TILE_FINAL:-$PWD/$build/flow/plover_tile/results/asap7/plover_tile/eco}
+tile_final=${TILE_FINAL:-$PWD/$build/flow/plover_tile/results/asap7/plover_tile/eco_clock}
 dry_run=0
 [ "${1:-}" = --dry-run ] && dry_run=1
 
@@ -93,7 +93,10 @@ case $(basename $cluster_final) in
 esac
 cluster_stages+=(cluster-views cluster-landings)
 tile_stages=(tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-finish)
-[ "$(basename $tile_final)" = eco ] && tile_stages+=(tile-eco)
+case $(basename $tile_final) in
+  eco) tile_stages+=(tile-eco) ;;
+  eco_clock) tile_stages+=(tile-eco tile-eco-clock) ;;
+esac
 tile_stages+=(tile-views tile-bumps)
 built=1
 for stage in "${cluster_stages[@]}" "${tile_stages[@]}"; do

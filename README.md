@@ -67,11 +67,11 @@ for `make ir-maps` only), Python 3 with docutils, and `rumur` for `make model`.
 | `make model` | the Murphi models of the gather protocol and the stall (outside CI) |
 | `make signoff` | from a clean checkout, both levels to GDS (cluster, its ECO when chosen, its views and landings, then the tile), `signoff run` on each level and every own check below, with a table of verdicts; fails when any step does not pass (`SIGNOFF_ARGS=--dry-run` lists the steps) |
 | `make cluster-place cluster-cts cluster-grt cluster-route cluster-finish` | the cluster from synthesis to GDS, six threads |
-| `make cluster-eco`, `make cluster-eco2` to `cluster-eco6`, `make tile-eco` | the routed ECO (`flow/lib/eco.tcl`) as flow variants: the cluster's rounds, each on the round before (rounds 4 to 6 on round 3; round 6 is the cluster's final layout), and the tile's capture-mode hold round followed by its functional round |
+| `make cluster-eco`, `make cluster-eco2` to `cluster-eco6`, `make tile-eco` | the routed ECO (`flow/lib/eco.tcl`) as flow variants: the cluster's rounds, each on the round before (rounds 4 to 6 on round 3; round 6 is the cluster's final layout), and the tile's capture-mode and shift-mode hold rounds followed by its functional round; `make tile-eco-clock` then moves register clock pins still over the clock slew limit to a neighbouring leaf (the tile's final layout, flow variant `eco_clock`) |
 | `make tile-place tile-cts tile-grt tile-route tile-finish` | the tile on the cluster's hand-off views, eight threads |
 | `make views` | hand-off views of both levels from the final databases (`CLUSTER_FINAL`, `TILE_FINAL`): GDS, LEF, Liberty at the slow, typical and fast corners each in its own session, netlist, SPEF and the SDC of each mode as read on the layout |
 | `make cluster-landings`, `make tile-bumps` | the feed points that the sign-off configurations include |
-| `signoff run signoff/plover_cluster.toml`, then `signoff/plover_tile.toml` | sign-off of each level (`-D variant=eco` for an ECO'd layout) |
+| `signoff run signoff/plover_cluster.toml`, then `signoff/plover_tile.toml` | sign-off of each level (`-D variant=eco6` for the cluster's final layout, `-D variant=eco_clock` for the tile's) |
 | `make flat-timing` | flat timing of the tile with each cluster copy's netlist and parasitics, every mode and corner, every register clocked, stall legs against their budgets |
 | `make cluster-vt tile-vt`, `make cluster-check tile-check`, `make cluster-scan-shift tile-scan-shift`, `make xcheck-netlist` | SLVT share, floorplan rules with their bad cases, scan shift through every chain, four-state reset check |
 | `make cluster-bist tile-bist` | memory BIST on the final netlists, started and read through the ring, with stuck-bit runs |
