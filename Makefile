@@ -518,7 +518,7 @@ $(TILE_WORK)/bumps_power.toml: $(TILE_WORK)/bumps.toml
 	  echo "[power]"; cat $<; } > $@
 
 tile-route-image:
-	TILE_DB=$(TILE_RESULTS)/6_final.odb TILE_IMAGE=$(CURDIR)/runs/plover_tile_route.png TILE_IMAGE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	TILE_DB=$(TILE_FINAL)/6_final.odb TILE_IMAGE=$(CURDIR)/runs/plover_tile_route.png TILE_IMAGE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash flow/plover_tile/image.tcl
 
 

@@ -161,7 +161,7 @@ Insertion delay
 ^^^^^^^^^^^^^^^
 
 The table gives the mean arrival of the active edge at the tile's register
-clock pins, as sign-off run t14s reports it for the port skew check, where
+clock pins, as sign-off run t16s reports it for the port skew check, where
 every port register lies within its limit of that mean. The port budgets
 count from this mean. A cluster register is clocked
 later than its cluster's ``clk`` pin by the cluster's own figure, which the
@@ -180,24 +180,24 @@ cluster's hand-off Liberty views carry as their clock tree paths.
    * - ``clk``
      - 770 stream and neighbor-link port registers
      - func, mbist
-     - 500.0
-     - 369.3
-     - 294.2
-     - t14s
+     - 491.6
+     - 362.8
+     - 288.6
+     - t16s
    * - ``ring_clk``
      - 34 ring port registers
      - func, mbist
-     - 735.1
-     - 533.4
-     - 414.7
-     - t14s
+     - 734.8
+     - 533.2
+     - 414.6
+     - t16s
    * - ``scan_clk``
      - 815 port registers of both domains
      - shift, capture
-     - 642.9
-     - 479.6
-     - 385.8
-     - t14s
+     - 627.0
+     - 466.4
+     - 373.8
+     - t16s
    * - ``clk`` from the cluster's pin
      - cluster, earliest to latest
      - all
@@ -240,9 +240,9 @@ pins.
 
 The figures below are those of the current flow scripts for the tile's grid
 (its power grid and bump steps), with the setting that holds each where there
-is one. The final layout t14 was built with this grid, and its sign-off run
-t14s reads 1.59% of drop on VDD and 1.56% on VSS at the workload's power,
-with no DRC marker. Layouts t6, t7 and t12 had the same grid with M7 straps
+is one. The final layout t16 was built with this grid, and its sign-off run
+t16s reads 1.59% of drop on VDD and 1.56% on VSS at the workload's power,
+with no DRC marker. Layout t14 read the same. Layouts t6, t7 and t12 had the same grid with M7 straps
 of 0.70 um, over the deck's 0.64 um maximum (rule M7.W.2), and read 1.58%,
 1.76% and 1.58% on VDD. Layout t5b was
 built with an earlier grid of one 1.6 um M9 strap under each bump column and
@@ -455,7 +455,7 @@ databases, into ``build/flow/plover_tile/views/`` and
 ``build/flow/plover_cluster/views/``. ``TILE_FINAL`` and ``CLUSTER_FINAL``
 name the results folder of the flow variant that the views come from. By
 default these are the cluster's sixth ECO round (``eco6``) and the tile's
-ECO (``eco``). ``make tile-views`` and ``make cluster-views`` make
+clock ECO after its routed ECO rounds (``eco_clock``). ``make tile-views`` and ``make cluster-views`` make
 one level's views. Every timing view is written in an OpenROAD session of
 its own with a single corner loaded.
 
@@ -519,7 +519,9 @@ these SRAMs, not on the kit's and not on silicon.
 Sign-off state
 --------------
 
-The tile is not signed off. The current state of both levels, with every
-open item and its figure, is given in the README, section "Closed and open".
+Both levels give SIGNOFF PASS in their whole sign-off runs, the cluster in
+run s11 and the tile in run t16s. What is not yet done, a clean ``make
+signoff`` to its end and the release, is given in the README, section
+"Closed and open".
 ``make signoff`` rebuilds both levels, runs both sign-off runs and every own
 check, and ends with a table of their verdicts.

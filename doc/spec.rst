@@ -632,6 +632,13 @@ the slow corner on placement estimates, while the west leaf beside the weight
 SRAMs carried 75.1 fF with nine clock gates (an ICGx8DC clock pin is 5.7 to
 6.7 fF).
 
+After the routed ECO, a register clock pin still over 60 ps at the slow corner
+on the extracted parasitics is moved to the nearest other spine leaf, and only
+the two leaf nets are routed again (flow variant ``eco_clock``). Every clock
+pin's slew at typical is below its slew at the slow corner, so this holds the
+60 ps limit at typical. In layout t16 it moved three flops at the far end of
+one leaf, 28 um from its buffer, which had read up to 64.7 ps at typical.
+
 The branches are then balanced at SS on placement parasitics, by BUFx2
 delays ahead of whichever branch is early, until the mean arrivals are within
 half a buffer delay. The spine's two halves are balanced to each other, the

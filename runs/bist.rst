@@ -136,6 +136,22 @@ s10 (the cluster, md5 f079beef5b2c), with the scripts of commit 032f527, in
    stuck_weight_sram_1: BIST ring: BIST_FAIL_BANKS 0000, BIST_FAIL_SPINE 0002
    stuck_neighbor_sram: BIST ring: BIST_FAIL_BANKS 0000, BIST_FAIL_SPINE 0004
 
+Tile, layout t16
+----------------
+
+Layout t16 has a new clock tree and a clock ECO. ``make tile-bist`` ran on
+its final netlist (md5 7c977e7a2697, the same file as sign-off run t16s
+writes) and the cluster's netlist of run s11 (md5 f079beef5b2c), with the
+scripts of commit d38933c, in 719 s of wall time for its four runs, with the
+same results as on t14::
+
+   clean: BIST ring: STATUS reads 0400, done within 20615 clk cycles
+   clean: BIST ring: BIST_FAIL_BANKS 0000, BIST_FAIL_SPINE 0000
+   clean: BIST PASS
+   stuck_cluster_2_sram_1: BIST ring: BIST_FAIL_BANKS 0200, BIST_FAIL_SPINE 0000
+   stuck_weight_sram_1: BIST ring: BIST_FAIL_BANKS 0000, BIST_FAIL_SPINE 0002
+   stuck_neighbor_sram: BIST ring: BIST_FAIL_BANKS 0000, BIST_FAIL_SPINE 0004
+
 Tile
 ----
 

@@ -548,18 +548,88 @@ figure here is an estimate until sign-off.
      - 0
      - pass
      - SIGNOFF OPEN: 29 passed, open clocks only (117.4 ps at TT on 22 pins)
+   * - t15
+     - tile
+     - 39d0b45
+     - routed, before the ECO
+     - +54.0
+     - 0
+     - SS -20.3, FF -9.3; shift SS -169.0, FF -81.5
+     - 0
+     - 0 router violations
+     - width split run again after the gates' sizing; ``--only clocks`` on this layout: 133.2 ps at TT on 17 pins (``bk_req[1]``, on the net above the split leaf); stopped in its ECO
+   * - t16
+     - tile
+     - 7f8070d
+     - global route
+     - +8.9
+     - 0
+     - SS +19.1, FF +3.7; shift SS -105.0, FF -48.7
+     - 0
+     - not run
+     - gates hung again after sizing, flops off upper nets, leaves over 30 fF halved; tree stage skew 85.7 ps at SS (t14 199.8 ps), worst flop clock slew 58.6 ps at SS on placement estimates (t15 115.4 ps)
+   * - t16
+     - tile
+     - 7f8070d
+     - routed, before the ECO
+     - +28.7
+     - 0
+     - SS +20.8, FF +1.3; shift SS -156.5, FF -76.0
+     - 0
+     - 0 router violations
+     - ``--only clocks``: 64.7 ps at TT on 2 pins (``cluster_bist_fail[14]``, ``[15]``)
+   * - t16
+     - tile
+     - 7f8070d
+     - ECO, capture, shift and functional rounds
+     - +27.5
+     - 0
+     - SS +22.1, FF +12.1; shift SS +15.7, FF +12.1
+     - 0
+     - 0 router violations
+     - 376, 27 and 0 cells
+   * - t16c
+     - tile
+     - d38933c
+     - clock ECO (``eco_clock``)
+     - +27.6
+     - 0
+     - SS +18.1, FF +12.1; shift SS +15.6, FF +12.1
+     - 0
+     - 0 router violations
+     - 3 flop clock pins moved to neighbouring leaves; 27,652 spine cells
+   * - t16s
+     - tile
+     - d38933c
+     - sign-off, clock ECO layout
+     - +27.4
+     - 0
+     - FF +12.1, SS +18.1
+     - 0
+     - pass
+     - SIGNOFF PASS, 30 checks (``--record``); clock-pin slew 48.9 ps at TT, 0 of 4,525 pins over; IR 1.59% / 1.56%; power 231.7 mW
+   * - s12
+     - cluster
+     - d38933c
+     - sign-off with ``--release``, ECO round 6
+     - +1.6
+     - 0
+     - FF +5.0
+     - 0
+     - pass
+     - SIGNOFF PASS, 30 checks, with the release bars
 
 Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2),
 ``cluster_cts.rst`` (c5, c6), ``cluster_route.rst`` (c7 to c9, s1, s2),
 ``tile_route.rst`` (t3 to t5b, t4s, t5s), ``power_grid.rst`` (grid trials),
 ``closure.rst`` (c10, c11, s3, t6 and its sign-off), ``closure2.rst``
-(c12 to c14, s5 to s7, t7, t7s, t8), ``closure3.rst`` (c15 to t12s), ``closure4.rst`` (c17 to t13) and ``closure5.rst`` (t14 and later). Run t3 was a first trial of the tile's
+(c12 to c14, s5 to s7, t7, t7s, t8), ``closure3.rst`` (c15 to t12s), ``closure4.rst`` (c17 to t13), ``closure5.rst`` (t14 to t14s2) and ``closure6.rst`` (t15 and later). Run t3 was a first trial of the tile's
 tree; its miss came from the same two causes that t4 shows.
 The layout pictures are ``plover_cluster_place.png`` (c2),
 ``plover_tile_place.png`` (t1), ``plover_cluster_route.png`` (c17, ECO round 6) and
-``plover_tile_route.png`` (t14). ``make ir-maps`` drew the IR maps
-``plover_cluster_ir_VDD.png`` and ``plover_cluster_ir_VSS.png`` from s10
+``plover_tile_route.png`` (t16 with its clock ECO). ``make ir-maps`` drew the IR maps
+``plover_cluster_ir_VDD.png`` and ``plover_cluster_ir_VSS.png`` from s11
 (worst 0.481% and 0.482% of 0.7 V, red at the 0.6% share) and
-``plover_tile_ir_VDD.png`` and ``plover_tile_ir_VSS.png`` from t14s
+``plover_tile_ir_VDD.png`` and ``plover_tile_ir_VSS.png`` from t16s
 (worst 1.586% and 1.561%, red at the 1.8% share), at the workload's power.
 The tile's drop is highest beside the weight SRAMs at the spine's centre.

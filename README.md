@@ -9,49 +9,43 @@ feature bank of four 256x128 SRAMs, run in lockstep around a spine that holds
 the weight SRAMs, the neighbor list, the gather crossbar, the streams and the
 register ring. It is built in ASAP7 for 943 ps (1.06 GHz).
 
-![Routed tile (run t14): four clusters around the spine, weight SRAMs at its centre, neighbor list in the west column, the chip's reserved M7 bands in dark red, and the test wires down the channel and the west column](runs/plover_tile_route.png)
+![Routed tile (run t16 with its clock ECO): four clusters around the spine, weight SRAMs at its centre, neighbor list in the west column, the chip's reserved M7 bands in dark red, and the test wires down the channel and the west column](runs/plover_tile_route.png)
 
-The design is **not signed off**. The cluster is: its sixth ECO round gives
-SIGNOFF PASS in the whole sign-off run s10, and its scan shift, memory BIST
-and SLVT share pass on that netlist (`runs/closure4.rst`). The tile's layout
-t14 (`runs/closure5.rst`) puts the weight registers in two copies, one for
-each side of the channel, so that no weight bit crosses the weight SRAMs on
-its way to a cluster. That one change to the RTL after the freeze (design
-review rows R18 and R19) took the tile's global route from about 100
-overflowed edges to none. In the tile's whole sign-off run t14s, setup and
-hold pass in every mode at SS, TT and FF, and so do slew, IR (1.59% and
-1.56% of the 1.8% share), DRC, LVS, the bench, equivalence and power; 28
-checks pass. One check is open: the clock-pin slew at typical is 117.4 ps
-against 60 ps on 22 pins of one clock leaf beside the weight SRAMs, which
-the tree stage widened when it hung the new weight register clock gates on
-it. The run's `levels` check failed because the cluster's run s10 had read
-the tile's RTL before the weight register change. The cluster's whole run
-was repeated on the same netlist as s11 (SIGNOFF PASS, 29 checks), and the
-tile's whole run repeated after it, t14s2, gives **SIGNOFF OPEN** with 29
-checks passed and only `clocks` open. Flat timing across both
-levels passes in every mode. The RTL was frozen at commit f4031cc, and the weight registers changed after it
-at commit 573c1d4. Figures come from the scripts of the commits that first
-record them in the run records, and the README's figures are those of the
-runs named beside them, at commit 032f527 for the tile.
+Both levels are signed off in their whole sign-off runs. The cluster's sixth
+ECO round gives **SIGNOFF PASS** in run s11, and the tile's layout t16 with
+its clock ECO gives **SIGNOFF PASS** in run t16s (30 checks, `--record`,
+scripts of commit d38933c), with the project's own checks passing on both
+netlists: flat timing across the hierarchy, scan shift through every chain,
+memory BIST through the ring, the four-state reset check, the SLVT share
+and the floorplan rules. The tile's tree stage was rebuilt for t16, because
+t14's one open item, clock-pin slew at typical on one leaf beside the weight
+SRAMs, came from clock gates that the tree stage moved after hanging them
+(`runs/closure6.rst`). `make signoff` has not yet run as one command to its
+end: from a clean checkout of commit 39d0b45 it rebuilt the cluster through
+its sixth ECO round to the same netlists as this build folder and was then
+stopped, since that commit's tile tree was superseded. Release 1.0 is not
+made for that reason. The RTL was frozen at commit f4031cc, and the weight
+registers changed after it at commit 573c1d4. Figures come from the scripts
+of the commits that first record them in the run records.
 
 ## Targets
 
 Figures name their run in [runs/runs.rst](runs/runs.rst) and the run
-records (`runs/closure.rst` to `runs/closure5.rst`).
+records (`runs/closure.rst` to `runs/closure6.rst`).
 SRAM timing and the SRAMs' IR currents rest on the kit's typical-only
 abstract model and are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | cluster +1.6 ps in every mode (s10, ECO round 6); tile +15.8 ps in func and mbist, +873.8 ps in shift and capture, met at SS, TT and FF (t14s); flat timing +5.8 ps between registers (t14s with s10) | met at each level and flat |
-| hold at SS and FF | slack >= 0 | cluster +5.0 ps at FF (s10); tile +7.2 ps at FF and +17.9 ps at SS, every mode (t14s); flat timing between registers +16.0 ps at SS and +5.0 ps at FF in func (t14s with s10) | met at each level and flat |
-| static IR drop at 1.25x peak power | <= 3% per rail (0.6% cluster, 1.8% tile at 1x) | cluster 0.48% VDD, 0.48% VSS (s10, at the tile's landing points); tile 1.59% VDD, 1.56% VSS (t14s, at the bumps) | met at both levels |
-| SLVT share | <= 35% of cells | cluster 11.5% of 56,566 (round 6), spine 4.4% of 28,526 (t14) (`make cluster-vt tile-vt`) | met |
+| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | cluster +1.6 ps in every mode (s10, s11, ECO round 6); tile +27.4 ps in func and mbist, +873.8 ps in shift and capture, met at SS, TT and FF (t16s); flat timing +5.8 ps between registers (t16s with s11) | met at each level and flat |
+| hold at SS and FF | slack >= 0 | cluster +5.0 ps at FF (s10, s11); tile +12.1 ps at FF and +18.1 ps at SS, every mode (t16s); flat timing between registers +16.0 ps at SS and +5.0 ps at FF in func (t16s with s11) | met at each level and flat |
+| static IR drop at 1.25x peak power | <= 3% per rail (0.6% cluster, 1.8% tile at 1x) | cluster 0.48% VDD, 0.48% VSS (s10, at the tile's landing points); tile 1.59% VDD, 1.56% VSS (t16s, at the bumps) | met at both levels |
+| SLVT share | <= 35% of cells | cluster 11.5% of 56,566 (round 6), spine 4.6% of 27,652 (t16 with its clock ECO) (`make cluster-vt tile-vt`) | met |
 | cluster utilization at RTL freeze | 54% | 54.0% (12,467.7 um² of cells and SRAMs on 23,090 um² of core at the freeze netlist) | met, outline derived in the specification |
-| channels between clusters | <= 12 um | 9.996 um (`make tile-check`, t14) | met |
-| gather latency, no bank conflict | <= 9 cycles | 7 (goal in t14s) | met |
-| workload, 16 points a cluster | <= 35,200 cycles | 34,934 (goal in t14s) | met |
-| cells | cluster 56,000, tile 30,000 | cluster 52,443 at synthesis, 56,566 routed (round 6); spine 28,526 routed (t14) | within limits |
+| channels between clusters | <= 12 um | 9.996 um (`make tile-check`, t16) | met |
+| gather latency, no bank conflict | <= 9 cycles | 7 (goal in t16s) | met |
+| workload, 16 points a cluster | <= 35,200 cycles | 34,934 (goal in t16s) | met |
+| cells | cluster 56,000, tile 30,000 | cluster 52,443 at synthesis, 56,566 routed (round 6); spine 27,652 routed (t16 with its clock ECO) | within limits |
 
 ## Using it
 
@@ -101,12 +95,13 @@ with the cluster outline derived at that netlist; the bench's runs passing
 under `signoff` at both levels, with coverage and mutants in CI; the Murphi
 models; constraints for all four modes at both levels; scan stitched by
 location (8 chains a cluster, 7 in the top's core domain, one in the ring
-domain) and shifted through every chain of the netlists of layout t14 and
+domain) and shifted through every chain of the netlists of layout t16 and
 cluster round 6; memory BIST on those netlists through the ring, all
 19 SRAMs passing and every stuck bit found (`runs/bist.rst`); the cluster's
-sign-off (SIGNOFF PASS, run s10); flat timing on t14 with round 6; the four-state
-reset check; flat timing that clocks every register in every mode; `make
-signoff` and `make views`; the integration manual (`doc/integration.rst`).
+sign-off (SIGNOFF PASS, runs s10 and s11); the tile's sign-off (SIGNOFF PASS,
+run t16s); flat timing on t16 with round 6; the four-state reset check; flat
+timing that clocks every register in every mode; `make views`; the
+integration manual (`doc/integration.rst`).
 
 Power grids. Both were derived from the current in the specification and
 judged by trials on placed and routed databases before routing
@@ -117,8 +112,9 @@ tile's landing points. The tile's M8 and M9 carry 1.9 um pairs every 6 um,
 M7 pairs stand on the clusters' centre columns, and the bumps alternate in
 rows and columns. The tile's sign-off runs read 1.58% on VDD and 1.55% on
 VSS against the 1.8% share on layout t6 (t6s), 1.76% and 1.74% on t7 (t7s),
-1.58% and 1.55% on t12 (t12s), and 1.59% and 1.56% on the final layout t14
-with its M7 straps at the deck's 0.64 um (t14s).
+1.58% and 1.55% on t12 (t12s), 1.59% and 1.56% on t14 with its M7 straps at
+the deck's 0.64 um (t14s), and 1.59% and 1.56% on the final layout t16
+(t16s).
 
 South-edge test pins. The test controls and the chains of the east clusters
 enter at the foot of the channel, and the ring, `scan_clk` and the chains of
@@ -132,7 +128,7 @@ every run of the bench drives random `scan_in` and fails if `scan_en` rises.
 A copy of the bench that pulses `scan_en` fails, and so does a copy of the
 RTL that feeds `scan_in[0]` into a multiplier register.
 
-Four-state check. `make xcheck-netlist` passes on the final netlists of t14
+Four-state check. `make xcheck-netlist` passes on the final netlists of t16
 and cluster round 6. It leaves `scan_out` out, since outside shift mode that port shows
 the last flop of each chain, and it names the port and counts its unknown
 samples in its log. Every other output is known.
@@ -140,19 +136,19 @@ samples in its log. Every other output is known.
 Flat timing. In the test modes the flat session reached only 5,366 register
 clock pins, because the kit's ICG passes no rising edge in OpenSTA once its
 SE is held at 1. The script now holds `scan_en` at the scan flops and leaves
-the gates' SE free, and fails unless every register is clocked: 29,084 of
-29,340 in every mode and corner on the t14 and round 6 netlists, where every
+the gates' SE free, and fails unless every register is clocked: 29,340 of
+29,340 in every mode and corner on the t16 and round 6 netlists, where every
 mode passes (setup +5.8 ps and hold +16.0 ps at SS, hold +5.0 ps at FF in
-func). The stall path's whole slack binds (90.5 ps at SS there); the enable
-leg (372.9 ps against its 283 ps share) is reported, not failed, as the
+func). The stall path's whole slack binds (68.3 ps at SS there); the enable
+leg (373.6 ps against its 283 ps share) is reported, not failed, as the
 specification states. The flow's
 shift-mode hold repair uses the same hold on `scan_en`. Flat timing judges
 the paths between registers, the clusters' included, and reports the port
 paths without judging them: their budgets count from a reference register
 at the mean clock arrival, which in the flattened design comes from the
 clusters' 22,000 flops, while the tile's sign-off and its hand-off
-constraints take it from the tile's own registers. The -12.0 ps of hold on
-an `in_axis_tdata` path in func at SS on t14s is of that kind.
+constraints take it from the tile's own registers. On t16 the worst such
+path reads +1.3 ps of hold in func at SS (`in_axis_tdest`).
 
 Cluster closure. The routed ECO (`flow/lib/eco.tcl`) ran in rounds, each
 on an earlier round's routed database and its own extraction, which reads
@@ -178,45 +174,43 @@ cluster pins over the slew limit and t13's global route did not converge.
 The port budgets' reference register is now chosen on the parasitics in the
 flow's reports and ECO, as sign-off chooses it. The routed ECO runs a
 capture-mode hold round, a shift-mode hold round and the functional round.
-Layout t14 meets setup and hold in every mode at every corner in its whole
-sign-off run t14s (+15.8 ps setup, +7.2 ps hold at FF), with IR at 1.59%
-and 1.56%, slew, DRC and port skew within their limits (`runs/closure5.rst`).
-On its final netlist and the cluster's round 6, the tile's scan shift, its
-memory BIST and the SLVT and floorplan checks pass.
+Layout t14 met every check but clock-pin slew at typical (117.4 ps against
+60 ps on 22 pins, `runs/closure5.rst`). In the tree stage of t16 every clock
+gate is hung again on its nearest leaf after it is sized and moved, flops
+are taken off the nets that drive leaf buffers, and a leaf with more than
+30 fF of clock pins is halved, which took the tree's skew at SS from 199.8 ps
+to 85.7 ps. A last clock ECO moved three flops whose routed leaf left them at
+64.7 ps to neighbouring leaves. Its whole sign-off run t16s gives SIGNOFF PASS
+(`runs/closure6.rst`). On its final netlist and the cluster's round 6, the
+tile's scan shift, its memory BIST and the SLVT and floorplan checks pass.
 
 CI (`.ci/run`) takes the cluster through global placement and legalizes it
 without resizing for the floorplan check. On clean clones with an empty
 HOME it passed in 695 s at commit f973382, beside the tile's detailed route,
 in 520 s at commit 1d7c74a, in 535 s at commit cf89e36, in 557 s at commit c1474c4, in 684 s at
-commit 5f0d410 (after the weight register change), in 735 s at commit 7e6dbe9 and in 537 s at
-commit 214eb0a.
+commit 5f0d410 (after the weight register change), in 735 s at commit 7e6dbe9, in 537 s at
+commit 214eb0a and in 909 s at commit d38933c (beside the tile's ECO).
 
-Open, each with its figure in `signoff/pending` and the run records:
+Open. `signoff/pending` holds no row. Still open or not done:
 
-- Tile clocks: clock-pin slew of 117.4 ps at typical against 60 ps on 22
-  pins (t14s), worst at `u_weight_store.u_weight_bist.fail[1]`, on the west
-  spine leaf beside the weight SRAMs. The tree stage splits leaves wider
-  than 60 um and only then hangs the clock gates' clock pins on their
-  nearest leaves, and the weight register gates made that leaf span 61 by
-  73 um. Two ECO rounds that split it again both stopped on DRT-1231 at one
-  SI pin of the weight registers, so the split was taken out; the fix waits
-  for the next tree, with the split after the hanging.
+- `make signoff` has not run from a clean checkout to its end. From a clean
+  clone of commit 39d0b45 it rebuilt the cluster through its sixth ECO round
+  in about 2 h 55 min, beside the tile's runs, and its netlists were the same as
+  this build folder's (md5 of round 3 a4a65f9bd03b, round 6 f079beef5b2c).
+  It was then stopped, because that commit's tile tree had been replaced. The
+  tile's t16 figures come from make targets run one at a time in one build
+  folder, from its placement of layout t14 onwards (`runs/closure6.rst`).
+- Release 1.0 is not made, since the clean `make signoff` has not been
+  compared with this README.
 - The tile's surviving mutant `plover_bank_controller.sv:79` changes only
   when a point's beats and the end of a layer come, by one cycle, which the
   interface manual leaves free (see below).
-- `make signoff` from a clean checkout has not been run as one command. The
-  cluster's figures come from its earlier rebuild by make (c17, s10, s11) and
-  the tile's from make targets run one at a time in one build folder
-  (`runs/closure5.rst`). Edits to `flow/lib/eco.tcl` that only added steps
-  gated to later rounds left the cluster's ECO rounds and the tile's
-  earlier rounds older than the script, and their dates were moved on by
-  hand instead of running those rounds again.
-- Release 1.0 is not made, since the tile is not signed off.
 - The grid review's row R15 predicted 2.1% at the tile's cluster pins; the
   sign-off engine reads 1.55% to 1.76% on the layouts so far, so the margin
   rests on its model.
 - The SDC sets no slew limit on clock paths, so the clock-path slew script
-  that such a limit calls for is not written.
+  that such a limit calls for is not written. Clock-pin slew is judged by
+  the sign-off run's `clocks` check.
 
 ### Surviving mutants
 
