@@ -12,7 +12,8 @@ register ring. It is built in ASAP7 for 943 ps (1.06 GHz).
 ![Routed tile (run t16 with its clock ECO): four clusters around the spine, weight SRAMs at its centre, neighbor list in the west column, the chip's reserved M7 bands in dark red, and the test wires down the channel and the west column](runs/plover_tile_route.png)
 
 Both levels are signed off in their whole sign-off runs. The cluster's sixth
-ECO round gives **SIGNOFF PASS** in run s11, and the tile's layout t16 with
+ECO round gives **SIGNOFF PASS** in run s11 and again with the release bars
+in run s12 (`--release`, commit d38933c), and the tile's layout t16 with
 its clock ECO gives **SIGNOFF PASS** in run t16s (30 checks, `--record`,
 scripts of commit d38933c), with the project's own checks passing on both
 netlists: flat timing across the hierarchy, scan shift through every chain,
@@ -189,7 +190,7 @@ without resizing for the floorplan check. On clean clones with an empty
 HOME it passed in 695 s at commit f973382, beside the tile's detailed route,
 in 520 s at commit 1d7c74a, in 535 s at commit cf89e36, in 557 s at commit c1474c4, in 684 s at
 commit 5f0d410 (after the weight register change), in 735 s at commit 7e6dbe9, in 537 s at
-commit 214eb0a and in 909 s at commit d38933c (beside the tile's ECO).
+commit 214eb0a, in 909 s at commit d38933c (beside the tile's ECO) and in 919 s at commit 4aac681.
 
 Open. `signoff/pending` holds no row. Still open or not done:
 
