@@ -161,7 +161,10 @@ With the row removed, the whole run t16s (``signoff run signoff/plover_tile.toml
 The cluster's whole run with the release bars, s12 (``signoff run
 signoff/plover_cluster.toml -D variant=eco6 -j 4 --release``), gives SIGNOFF
 PASS with 30 checks on the round 6 netlist, setup +1.6 ps and hold +5.0 ps at
-FF, as s11.
+FF, as s11. The tile's whole run with the release bars on the same layout,
+t16r (``-j 12 --release``, commit 4aac681), gives::
+
+   SIGNOFF PASS plover_tile: 31 passed; not applicable: frozen, antenna, faults
 
 The project's own checks on the t16 netlist (md5 7c977e7a2697) and the
 cluster's round 6, with the scripts of commit d38933c:

@@ -618,6 +618,16 @@ figure here is an estimate until sign-off.
      - 0
      - pass
      - SIGNOFF PASS, 30 checks, with the release bars
+   * - t16r
+     - tile
+     - 4aac681
+     - sign-off with ``--release``, clock ECO layout
+     - +27.4
+     - 0
+     - FF +12.1
+     - 0
+     - pass
+     - SIGNOFF PASS, 31 checks, with the release bars
 
 Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2),
 ``cluster_cts.rst`` (c5, c6), ``cluster_route.rst`` (c7 to c9, s1, s2),

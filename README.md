@@ -15,7 +15,8 @@ Both levels are signed off in their whole sign-off runs. The cluster's sixth
 ECO round gives **SIGNOFF PASS** in run s11 and again with the release bars
 in run s12 (`--release`, commit d38933c), and the tile's layout t16 with
 its clock ECO gives **SIGNOFF PASS** in run t16s (30 checks, `--record`,
-scripts of commit d38933c), with the project's own checks passing on both
+scripts of commit d38933c) and again with the release bars in run t16r
+(31 checks, commit 4aac681), with the project's own checks passing on both
 netlists: flat timing across the hierarchy, scan shift through every chain,
 memory BIST through the ring, the four-state reset check, the SLVT share
 and the floorplan rules. The tile's tree stage was rebuilt for t16, because
@@ -202,7 +203,8 @@ Open. `signoff/pending` holds no row. Still open or not done:
   tile's t16 figures come from make targets run one at a time in one build
   folder, from its placement of layout t14 onwards (`runs/closure6.rst`).
 - Release 1.0 is not made, since the clean `make signoff` has not been
-  compared with this README.
+  compared with this README, although `signoff run --release` passes on
+  both levels (s12, t16r).
 - The tile's surviving mutant `plover_bank_controller.sv:79` changes only
   when a point's beats and the end of a layer come, by one cycle, which the
   interface manual leaves free (see below).
