@@ -779,7 +779,8 @@ bist-selftest:
 .PHONY: views
 views: cluster-views tile-views
 
-# both levels rebuilt to gds, both sign-off runs and then every own check, with a table of verdicts at the end
+# both levels rebuilt to gds, both sign-off runs and every own check, with a table of verdicts at the end; the cluster's
+# sign-off run and checks go beside the tile flow, the tile's checks beside its sign-off run (scripts/signoff_all.sh)
 # SIGNOFF_ARGS=--dry-run lists the steps in order
 SIGNOFF_THREADS = 4
 SIGNOFF_ARGS =

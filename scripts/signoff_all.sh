@@ -1,4 +1,12 @@
 #!/bin/bash
+# Both levels rebuilt to gds, both sign-off runs and every own check, with a table of verdicts at the end.
+# Steps that read the same databases run in order; groups that share no output run side by side:
+#   1. cluster flow to its views and landings
+#   2. the tile flow, and beside it the cluster's sign-off run and the cluster's own checks
+#   3. the tile's sign-off run (after the cluster's, since its levels check reads that run), and beside it the tile's
+#      scan shift, the netlist four-state check, the SLVT share and the floorplan check
+#   4. flat timing and the tile's BIST, which read both sign-off runs' layouts
+# Each step leaves NAME.log and NAME.result (verdict and seconds) in the log folder; a step without a result is NOT-RUN.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,32 +22,26 @@ dry_run=0
 [ "${1:-}" = --dry-run ] && dry_run=1
 
 make_final=(make --no-print-directory CLUSTER_FINAL=$cluster_final TILE_FINAL=$tile_final)
-names=()
-verdicts=()
-seconds=()
-failed=0
+
+# record a verdict for the summary
+result() {
+  echo "$2 $3" > $logs/$1.result
+  echo "$2 $1 ($3 s)"
+}
 
 # a step runs its command into $logs/NAME.log and passes on exit status 0
 step() {
   local name=$1
   shift
-  local started=$(date +%s)
-  local verdict
   if [ $dry_run -eq 1 ]; then
     echo "$name: $*"
     return 0
   fi
+  local started=$(date +%s)
+  local verdict=FAIL
   echo "$name: $*" > $logs/$name.log
-  if "$@" >> $logs/$name.log 2>&1; then
-    verdict=PASS
-  else
-    verdict=FAIL
-    failed=1
-  fi
-  names+=($name)
-  verdicts+=($verdict)
-  seconds+=($(( $(date +%s) - started )))
-  echo "$verdict $name ($(( $(date +%s) - started )) s)"
+  "$@" >> $logs/$name.log 2>&1 && verdict=PASS
+  result $name $verdict $(( $(date +%s) - started ))
   [ $verdict = PASS ]
 }
 
@@ -48,40 +50,34 @@ signoff_step() {
   local name=$1
   local out=$2
   shift 2
-  local started=$(date +%s)
-  local verdict
   if [ $dry_run -eq 1 ]; then
     echo "$name: signoff run $* -j $threads --out $out"
     return 0
   fi
+  local started=$(date +%s)
   signoff run "$@" -j $threads --out $out > $logs/$name.log 2>&1
-  verdict=$(tail -1 $logs/$name.log | sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p')
-  [ -n "$verdict" ] || verdict="NONE"
-  [ $verdict = PASS ] || failed=1
-  names+=($name)
-  verdicts+=($verdict)
-  seconds+=($(( $(date +%s) - started )))
-  echo "$verdict $name ($(( $(date +%s) - started )) s)"
+  local verdict=$(tail -1 $logs/$name.log | sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p')
+  [ -n "$verdict" ] || verdict=NONE
+  result $name $verdict $(( $(date +%s) - started ))
+  [ $verdict = PASS ]
 }
 
-not_run() {
-  for name in "$@"; do
-    names+=($name)
-    verdicts+=("NOT-RUN")
-    seconds+=(0)
+# steps in order, stopping at the first that fails since every later one reads it
+chain() {
+  local stage
+  for stage in "$@"; do
+    step $stage "${make_final[@]}" $stage || return 1
   done
-  failed=1
 }
 
 if [ $dry_run -eq 0 ]; then
   mkdir -p $logs
-  rm -f $logs/*.log
+  rm -f $logs/*.log $logs/*.result
 fi
 echo "cluster final: $cluster_final"
 echo "tile final: $tile_final"
 echo "sign-off threads: $threads"
 
-# both levels to gds in order, stopping at a failed stage since every later one reads it
 cluster_stages=(cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-finish)
 case $(basename $cluster_final) in
   eco) cluster_stages+=(cluster-eco) ;;
@@ -98,50 +94,84 @@ case $(basename $tile_final) in
   eco_clock) tile_stages+=(tile-eco tile-eco-clock) ;;
 esac
 tile_stages+=(tile-views tile-bumps)
-built=1
-for stage in "${cluster_stages[@]}" "${tile_stages[@]}"; do
-  if [ $built -eq 0 ]; then
-    not_run $stage
-  elif ! step $stage "${make_final[@]}" $stage; then
-    built=0
-  fi
-done
+cluster_checks=(cluster-scan-shift cluster-vt cluster-check cluster-bist)
+tile_checks=(tile-scan-shift xcheck-netlist tile-vt tile-check)
+every_step=("${cluster_stages[@]}" "${tile_stages[@]}" signoff-cluster "${cluster_checks[@]}" signoff-tile \
+  "${tile_checks[@]}" flat-timing tile-bist)
 
-# sign-off of each level, the cluster first since the tile's levels check reads its run
-checks=(flat-timing cluster-scan-shift tile-scan-shift xcheck-netlist cluster-vt tile-vt cluster-check tile-check
-  cluster-bist tile-bist)
-if [ $built -eq 0 ]; then
-  not_run signoff-cluster signoff-tile "${checks[@]}"
-else
+cluster_group() {
   signoff_step signoff-cluster $cluster_out signoff/plover_cluster.toml -D variant=$(basename $cluster_final)
-  signoff_step signoff-tile $tile_out signoff/plover_tile.toml -D variant=$(basename $tile_final)
-
-  # own checks, each on the final databases and the sign-off runs above
-  step flat-timing "${make_final[@]}" flat-timing FLAT_CLUSTER_OUT=$cluster_out FLAT_TILE_OUT=$tile_out
   step cluster-scan-shift "${make_final[@]}" cluster-scan-shift
+  step cluster-vt "${make_final[@]}" cluster-vt
+  step cluster-check "${make_final[@]}" cluster-check
+  # the sign-off run writes the netlist that the bench reads
+  [ -f $cluster_out/layout/final.v ] || [ $dry_run -eq 1 ] || return 1
+  step cluster-bist env BIST_CLUSTER_NETLIST=$cluster_out/layout/final.v "${make_final[@]}" cluster-bist
+}
+
+tile_checks_group() {
   step tile-scan-shift "${make_final[@]}" tile-scan-shift
   step xcheck-netlist "${make_final[@]}" xcheck-netlist "XCHECK_NETLIST=$tile_final/6_final.v $cluster_final/6_final.v"
-  step cluster-vt "${make_final[@]}" cluster-vt
   step tile-vt "${make_final[@]}" tile-vt
-  step cluster-check "${make_final[@]}" cluster-check
   step tile-check "${make_final[@]}" tile-check
-  step cluster-bist env BIST_CLUSTER_NETLIST=$cluster_out/layout/final.v "${make_final[@]}" cluster-bist
-  step tile-bist env BIST_CLUSTER_NETLIST=$cluster_out/layout/final.v BIST_TILE_NETLIST=$tile_out/layout/final.v \
-    "${make_final[@]}" tile-bist
+}
+
+if chain "${cluster_stages[@]}"; then
+  if [ $dry_run -eq 1 ]; then
+    cluster_group
+    chain "${tile_stages[@]}"
+    tile_checks_group
+    signoff_step signoff-tile $tile_out signoff/plover_tile.toml -D variant=$(basename $tile_final)
+    step flat-timing "${make_final[@]}" flat-timing FLAT_CLUSTER_OUT=$cluster_out FLAT_TILE_OUT=$tile_out
+    step tile-bist env BIST_CLUSTER_NETLIST=$cluster_out/layout/final.v BIST_TILE_NETLIST=$tile_out/layout/final.v \
+      "${make_final[@]}" tile-bist
+    exit 0
+  fi
+  cluster_group > $logs/cluster_group.out 2>&1 &
+  cluster_pid=$!
+  chain "${tile_stages[@]}"
+  tile_built=$?
+  wait $cluster_pid
+  cat $logs/cluster_group.out
+  if [ $tile_built -eq 0 ]; then
+    tile_checks_group > $logs/tile_checks.out 2>&1 &
+    checks_pid=$!
+    if signoff_step signoff-tile $tile_out signoff/plover_tile.toml -D variant=$(basename $tile_final) ||
+      [ -f $tile_out/layout/final.v ]; then
+      step flat-timing "${make_final[@]}" flat-timing FLAT_CLUSTER_OUT=$cluster_out FLAT_TILE_OUT=$tile_out \
+        > $logs/flat.out 2>&1 &
+      flat_pid=$!
+      step tile-bist env BIST_CLUSTER_NETLIST=$cluster_out/layout/final.v BIST_TILE_NETLIST=$tile_out/layout/final.v \
+        "${make_final[@]}" tile-bist
+      wait $flat_pid
+      cat $logs/flat.out
+    fi
+    wait $checks_pid
+    cat $logs/tile_checks.out
+  fi
 fi
 [ $dry_run -eq 1 ] && exit 0
 
-# summary
+# summary, in the order of every_step; a step with no result did not run and fails the whole
 echo
+failed=0
+not_passed=0
 printf '%-20s %-8s %8s  %s\n' step verdict seconds log
-for index in "${!names[@]}"; do
-  log=$logs/${names[$index]}.log
+for name in "${every_step[@]}"; do
+  verdict=NOT-RUN
+  seconds=0
+  [ -f $logs/$name.result ] && read verdict seconds < $logs/$name.result
+  log=$logs/$name.log
   [ -f $log ] || log=-
-  printf '%-20s %-8s %8s  %s\n' ${names[$index]} ${verdicts[$index]} ${seconds[$index]} $log
+  printf '%-20s %-8s %8s  %s\n' $name $verdict $seconds $log
+  if [ "$verdict" != PASS ]; then
+    failed=1
+    not_passed=$((not_passed + 1))
+  fi
 done
 if [ $failed -eq 0 ]; then
   echo "make signoff: PASS"
 else
-  echo "make signoff: FAIL ($(printf '%s\n' "${verdicts[@]}" | grep -vcx PASS) of ${#names[@]} steps not passed)"
+  echo "make signoff: FAIL ($not_passed of ${#every_step[@]} steps not passed)"
 fi
 exit $failed

@@ -61,7 +61,7 @@ for `make ir-maps` only), Python 3 with docutils, and `rumur` for `make model`.
 | `.ci/run` | the test command: model self-test, generated cases, four-state reset check, bench, coverage and mutants at both levels, the cluster through global placement, legalized and held to its floorplan rules, `signoff --early` on both levels |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make model` | the Murphi models of the gather protocol and the stall (outside CI) |
-| `make signoff` | from a clean checkout, both levels to GDS (cluster, its ECO when chosen, its views and landings, then the tile), `signoff run` on each level and every own check below, with a table of verdicts; fails when any step does not pass (`SIGNOFF_ARGS=--dry-run` lists the steps) |
+| `make signoff` | from a clean checkout, both levels to GDS (cluster, its ECO when chosen, its views and landings, then the tile), `signoff run` on each level and every own check below, with a table of verdicts (the cluster's sign-off run and own checks run beside the tile flow, the tile's own checks beside its sign-off run); fails when any step does not pass (`SIGNOFF_ARGS=--dry-run` lists the steps) |
 | `make cluster-place cluster-cts cluster-grt cluster-route cluster-finish` | the cluster from synthesis to GDS, six threads |
 | `make cluster-eco`, `make cluster-eco2` to `cluster-eco6`, `make tile-eco` | the routed ECO (`flow/lib/eco.tcl`) as flow variants: the cluster's rounds, each on the round before (rounds 4 to 6 on round 3; round 6 is the cluster's final layout), and the tile's capture-mode and shift-mode hold rounds followed by its functional round; `make tile-eco-clock` then moves register clock pins still over the clock slew limit to a neighbouring leaf (the tile's final layout, flow variant `eco_clock`) |
 | `make tile-place tile-cts tile-grt tile-route tile-finish` | the tile on the cluster's hand-off views, eight threads |
