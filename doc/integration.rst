@@ -520,8 +520,11 @@ Sign-off state
 --------------
 
 Both levels give SIGNOFF PASS in their whole sign-off runs, the cluster in
-run s11 and the tile in run t16s. What is not yet done, a clean ``make
-signoff`` to its end and the release, is given in the README, section
-"Closed and open".
+run s11 and the tile in run t16s. At commit 9be0139 both levels were
+rebuilt from clean clones by the steps of ``make signoff`` to the same
+databases and views, the cluster in one clone and the tile in a second one
+from copies of the first one's cluster views. What is not yet done, a clean
+``make signoff`` to its end as one command and the release, is given in the
+README, section "Closed and open".
 ``make signoff`` rebuilds both levels, runs both sign-off runs and every own
 check, and ends with a table of their verdicts.

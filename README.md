@@ -22,11 +22,13 @@ memory BIST through the ring, the four-state reset check, the SLVT share
 and the floorplan rules. The tile's tree stage was rebuilt for t16, because
 t14's one open item, clock-pin slew at typical on one leaf beside the weight
 SRAMs, came from clock gates that the tree stage moved after hanging them
-(`runs/closure6.rst`). `make signoff` has not yet run as one command to its
-end: from a clean checkout of commit 39d0b45 it rebuilt the cluster through
-its sixth ECO round to the same netlists as this build folder and was then
-stopped, since that commit's tile tree was superseded. Release 1.0 is not
-made for that reason. The RTL was frozen at commit f4031cc, and the weight
+(`runs/closure6.rst`). At commit 9be0139, `make signoff` on a clean
+clone rebuilt the cluster to the same layouts and views, and its cluster
+sign-off run s13 and cluster checks passed. The tile's steps of the same
+commit, run on a second clean clone from copies of those views, rebuilt
+t16 database for database; its sign-off run t16m on that rebuild had not
+ended when this was written (`runs/release.rst`). The command has not run to its end as one command,
+since it takes about 7 h 45 min here, so release 1.0 is not made. The RTL was frozen at commit f4031cc, and the weight
 registers changed after it at commit 573c1d4. Figures come from the scripts
 of the commits that first record them in the run records.
 
@@ -191,17 +193,24 @@ without resizing for the floorplan check. On clean clones with an empty
 HOME it passed in 695 s at commit f973382, beside the tile's detailed route,
 in 520 s at commit 1d7c74a, in 535 s at commit cf89e36, in 557 s at commit c1474c4, in 684 s at
 commit 5f0d410 (after the weight register change), in 735 s at commit 7e6dbe9, in 537 s at
-commit 214eb0a, in 909 s at commit d38933c (beside the tile's ECO) and in 919 s at commit 4aac681.
+commit 214eb0a, in 909 s at commit d38933c (beside the tile's ECO), in 919 s at commit 4aac681 and in 646 s at commit 9be0139 (beside the clean rebuild).
 
 Open. `signoff/pending` holds no row. Still open or not done:
 
-- `make signoff` has not run from a clean checkout to its end. From a clean
-  clone of commit 39d0b45 it rebuilt the cluster through its sixth ECO round
-  in about 2 h 55 min, beside the tile's runs, and its netlists were the same as
-  this build folder's (md5 of round 3 a4a65f9bd03b, round 6 f079beef5b2c).
-  It was then stopped, because that commit's tile tree had been replaced. The
-  tile's t16 figures come from make targets run one at a time in one build
-  folder, from its placement of layout t14 onwards (`runs/closure6.rst`).
+- `make signoff` has not run from a clean checkout to its end as one
+  command. On a clean clone of commit 9be0139 it passed every cluster step,
+  rebuilt the cluster's layouts and views byte for byte (netlist md5
+  f079beef5b2c) in 3 h 44 min, gave SIGNOFF PASS in the cluster's run s13
+  with all 109 figures equal to s11's, and passed the cluster's scan shift,
+  SLVT, floorplan and BIST checks. It was stopped in the tile's stages. A
+  second clean clone of 9be0139, given copies of those views, ran the
+  tile's steps and rebuilt every t16 database from floorplan to the clock
+  ECO byte for byte (netlist md5 7c977e7a2697), then its sign-off run t16m
+  and own checks (`runs/release.rst`). The lock check is not applicable in
+  a clone outside this checkout's folder.
+- Release 1.0 is not made, since the single clean `make signoff` has not
+  been compared with this README. Commit 9be0139 is the candidate, and
+  `signoff run --release` passes on both levels' layouts (s12, t16r).
 - Release 1.0 is not made, since the clean `make signoff` has not been
   compared with this README, although `signoff run --release` passes on
   both levels (s12, t16r).
