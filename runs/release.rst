@@ -6,9 +6,12 @@ Clean rebuild of commit 9be0139
 run and checks beside the tile flow. Nothing was copied into that clone's
 build folder. The cluster came out of it identical to the layouts that s11,
 s12 and the tile's t16 runs were made on, and every cluster step passed.
-The command was stopped in the tile's stages, before the tile's sign-off
-run, because the whole run takes about 7 h 45 min on this machine and could
-not end in the time available.
+Its tile steps from synthesis through the functional ECO round then passed
+too, each final database the same as t16's (``6_final.odb`` of the base
+layout and of the three ECO rounds, md5 79493493ccdd, e31370425ca7,
+1c5853dc1064, e8837b402fa0). It was still in the tile's clock ECO when this
+record was written, and it cannot reach the tile's sign-off run in the time
+available, since the whole command takes about 7 h 45 min on this machine.
 
 The tile's part was therefore run on a second clean clone of the same
 commit, which was given copies of the cluster's hand-off views and its scan
@@ -98,11 +101,34 @@ Steps of the second clone:
      - 157, 0
      - LEF, Liberty, netlist and SDC the same, bump files the same
 
-The tile's sign-off run on this rebuild, t16m (``signoff run
-signoff/plover_tile.toml -D variant=eco_clock -j 7``, with s13 in its
-default folder for the levels check), had not ended when this record was
-written. Of the tile's own checks, the SLVT share (``make tile-vt``), the
-floorplan check (``make tile-check``) and the four-state check (``make
+The tile's first sign-off run on this rebuild, t16m1 (``signoff run
+signoff/plover_tile.toml -D variant=eco_clock -j 7``, 2,765 s, with s13 in
+its default folder), gives::
+
+   SIGNOFF FAIL plover_tile (not signed off): 28 passed; failed: levels, record; not applicable: lock, frozen, antenna, faults
+   fail plover_cluster: no run of its own has judged this GDS; see 'signoff help levels'
+   fail power_mw: 32.511, recorded as 231.68 (within 4.63)
+
+Both misses come from the split. The second clone's cluster GDS was the
+build folder's copy, whose record dates differ from the GDS that s13
+judged, so the levels check found no cluster run for it, and the tile's
+power then left out the four clusters' 4 x 49.79 mW (231.68 - 199.16 =
+32.52 mW). The IR drop, 0.886% on VDD, left the clusters' currents out for
+the same reason. Every other check passes, and every other figure equals
+t16s's (setup +27.4 ps, hold +12.1 ps). The first clone's cluster GDS was copied over the second
+clone's (same content, s13's file) and the whole run was repeated as t16m
+(2,802 s)::
+
+   SIGNOFF PASS plover_tile: 30 passed; not applicable: lock, frozen, antenna, faults
+
+All 118 of its figures equal t16s's: func and mbist setup +27.4 ps at SS,
+shift and capture +873.8 ps, hold +18.1 ps at SS and +12.1 ps at FF,
+clock-pin slew 48.9 ps at TT, IR 1.586% on VDD, power 231.7 mW, 34,934
+workload cycles and a gather latency of 7, 0 DRC and 0 route violations.
+Its ``record`` check passes against ``runs/signoff.csv``.
+
+Of the tile's own checks, the SLVT share (``make tile-vt``), the floorplan
+check (``make tile-check``) and the four-state check (``make
 xcheck-netlist``) pass. The scan shift and the four-state check first
 failed because the second clone held no cluster database (``FAIL scan shift
 tile: no stitched cluster database``, ``FAIL xcheck netlist: no

@@ -26,8 +26,8 @@ SRAMs, came from clock gates that the tree stage moved after hanging them
 clone rebuilt the cluster to the same layouts and views, and its cluster
 sign-off run s13 and cluster checks passed. The tile's steps of the same
 commit, run on a second clean clone from copies of those views, rebuilt
-t16 database for database; its sign-off run t16m on that rebuild had not
-ended when this was written (`runs/release.rst`). The command has not run to its end as one command,
+t16 database for database, and its sign-off run t16m gives **SIGNOFF
+PASS** with every figure equal to t16s's (`runs/release.rst`). The command has not run to its end as one command,
 since it takes about 7 h 45 min here, so release 1.0 is not made. The RTL was frozen at commit f4031cc, and the weight
 registers changed after it at commit 573c1d4. Figures come from the scripts
 of the commits that first record them in the run records.
@@ -202,7 +202,9 @@ Open. `signoff/pending` holds no row. Still open or not done:
   rebuilt the cluster's layouts and views byte for byte (netlist md5
   f079beef5b2c) in 3 h 44 min, gave SIGNOFF PASS in the cluster's run s13
   with all 109 figures equal to s11's, and passed the cluster's scan shift,
-  SLVT, floorplan and BIST checks. It was stopped in the tile's stages. A
+  SLVT, floorplan and BIST checks. Its tile steps then passed through the
+  functional ECO round with the same databases as t16's, but the command
+  could not reach the tile's sign-off run in the time available. A
   second clean clone of 9be0139, given copies of those views, ran the
   tile's steps and rebuilt every t16 database from floorplan to the clock
   ECO byte for byte (netlist md5 7c977e7a2697), then its sign-off run t16m
