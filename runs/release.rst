@@ -127,9 +127,14 @@ clock-pin slew 48.9 ps at TT, IR 1.586% on VDD, power 231.7 mW, 34,934
 workload cycles and a gather latency of 7, 0 DRC and 0 route violations.
 Its ``record`` check passes against ``runs/signoff.csv``.
 
+On t16m with s13, ``make flat-timing`` passes in every mode and corner with
+29,340 of 29,340 registers clocked (func setup +5.8 ps, hold +16.0 ps at SS
+between registers, 1,261 s), and ``make tile-bist`` passes in its four runs
+(1,125 s). ``make tile-scan-shift`` flushes all 40 chains (2,086 s).
 Of the tile's own checks, the SLVT share (``make tile-vt``), the floorplan
 check (``make tile-check``) and the four-state check (``make
-xcheck-netlist``) pass. The scan shift and the four-state check first
+xcheck-netlist``) pass too, so every step of ``make signoff`` passed on the
+two clones. The scan shift and the four-state check first
 failed because the second clone held no cluster database (``FAIL scan shift
 tile: no stitched cluster database``, ``FAIL xcheck netlist: no
 .../eco6/6_final.v``); the first clone's round 6 database, netlist and scan

@@ -207,8 +207,9 @@ Open. `signoff/pending` holds no row. Still open or not done:
   could not reach the tile's sign-off run in the time available. A
   second clean clone of 9be0139, given copies of those views, ran the
   tile's steps and rebuilt every t16 database from floorplan to the clock
-  ECO byte for byte (netlist md5 7c977e7a2697), then its sign-off run t16m
-  and own checks (`runs/release.rst`). The lock check is not applicable in
+  ECO byte for byte (netlist md5 7c977e7a2697); its sign-off run t16m gives
+  SIGNOFF PASS, and flat timing, scan shift, BIST, four-state, SLVT and
+  floorplan checks pass on it (`runs/release.rst`). The lock check is not applicable in
   a clone outside this checkout's folder.
 - Release 1.0 is not made, since the single clean `make signoff` has not
   been compared with this README. Commit 9be0139 is the candidate, and
