@@ -519,12 +519,12 @@ these SRAMs, not on the kit's and not on silicon.
 Sign-off state
 --------------
 
-Both levels give SIGNOFF PASS in their whole sign-off runs, the cluster in
-run s11 and the tile in run t16s. At commit 9be0139 both levels were
-rebuilt from clean clones by the steps of ``make signoff`` to the same
-databases and views, the cluster in one clone and the tile in a second one
-from copies of the first one's cluster views. What is not yet done, a clean
-``make signoff`` to its end as one command and the release, is given in the
-README, section "Closed and open".
+Release 1.0 is commit 9be0139. Both levels give SIGNOFF PASS in their
+whole sign-off runs, the cluster in run s11 and the tile in run t16s, and
+again in ``make signoff`` on a clean clone of the release commit (runs s14
+and t16c), which rebuilt the same databases and views and passed every own
+check. ``signoff run --release`` passes on both levels of that rebuild (runs s15
+and t16cr). What stays open is given in the README, section
+"Closed and open".
 ``make signoff`` rebuilds both levels, runs both sign-off runs and every own
 check, and ends with a table of their verdicts.

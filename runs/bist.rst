@@ -152,6 +152,22 @@ same results as on t14::
    stuck_weight_sram_1: BIST ring: BIST_FAIL_BANKS 0000, BIST_FAIL_SPINE 0002
    stuck_neighbor_sram: BIST ring: BIST_FAIL_BANKS 0000, BIST_FAIL_SPINE 0004
 
+Release 1.0
+-----------
+
+The clean ``make signoff`` of commit 9be0139 ran ``make cluster-bist`` on
+the netlist of its run s14 (md5 f079beef5b2c, 17 s) and ``make tile-bist``
+on those of t16c and s14 (md5 7c977e7a2697 and f079beef5b2c, 1,219 s), the
+same netlists as above. Every result is the same: the cluster's clean run
+ends after 2,562 cycles with ``mb_fail`` 0000 and its stuck run with 0100,
+and the tile's four runs read::
+
+   clean: BIST ring: STATUS reads 0400, done within 20615 clk cycles
+   clean: BIST ring: BIST_FAIL_BANKS 0000, BIST_FAIL_SPINE 0000
+   stuck_cluster_2_sram_1: BIST ring: BIST_FAIL_BANKS 0200, BIST_FAIL_SPINE 0000
+   stuck_weight_sram_1: BIST ring: BIST_FAIL_BANKS 0000, BIST_FAIL_SPINE 0002
+   stuck_neighbor_sram: BIST ring: BIST_FAIL_BANKS 0000, BIST_FAIL_SPINE 0004
+
 Tile
 ----
 

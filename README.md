@@ -11,26 +11,25 @@ register ring. It is built in ASAP7 for 943 ps (1.06 GHz).
 
 ![Routed tile (run t16 with its clock ECO): four clusters around the spine, weight SRAMs at its centre, neighbor list in the west column, the chip's reserved M7 bands in dark red, and the test wires down the channel and the west column](runs/plover_tile_route.png)
 
-Both levels are signed off in their whole sign-off runs. The cluster's sixth
-ECO round gives **SIGNOFF PASS** in run s11 and again with the release bars
-in run s12 (`--release`, commit d38933c), and the tile's layout t16 with
-its clock ECO gives **SIGNOFF PASS** in run t16s (30 checks, `--record`,
-scripts of commit d38933c) and again with the release bars in run t16r
-(31 checks, commit 4aac681), with the project's own checks passing on both
-netlists: flat timing across the hierarchy, scan shift through every chain,
-memory BIST through the ring, the four-state reset check, the SLVT share
-and the floorplan rules. The tile's tree stage was rebuilt for t16, because
-t14's one open item, clock-pin slew at typical on one leaf beside the weight
-SRAMs, came from clock gates that the tree stage moved after hanging them
-(`runs/closure6.rst`). At commit 9be0139, `make signoff` on a clean
-clone rebuilt the cluster to the same layouts and views, and its cluster
-sign-off run s13 and cluster checks passed. The tile's steps of the same
-commit, run on a second clean clone from copies of those views, rebuilt
-t16 database for database, and its sign-off run t16m gives **SIGNOFF
-PASS** with every figure equal to t16s's (`runs/release.rst`). The command has not run to its end as one command,
-since it takes about 7 h 45 min here, so release 1.0 is not made. The RTL was frozen at commit f4031cc, and the weight
-registers changed after it at commit 573c1d4. Figures come from the scripts
-of the commits that first record them in the run records.
+Both levels are signed off. Release 1.0 is commit 9be0139, and from a
+clean clone of it `make signoff` rebuilt both levels to
+GDS, the ECO rounds and hand-off views included, and gave **SIGNOFF PASS**
+in the cluster's run s14 (29 checks) and the tile's run t16c (30 checks),
+with every own check passing: flat timing across the hierarchy, scan shift
+through every chain, memory BIST through the ring, the four-state reset
+check, the SLVT share and the floorplan rules (`runs/release.rst`). Its
+layouts are those of the cluster's sixth ECO round and the tile's layout
+t16 with its clock ECO, database for database, and every figure of its two
+sign-off runs but the bench's wall time equals that of the runs that the
+table below cites (s11, t16s). The command ran in two invocations in the
+same folder, since the first was stopped at the start of the tile's
+sign-off run. The second found every database up to date and ran both
+sign-off runs and all checks again. `signoff run --release` on those layouts gives SIGNOFF PASS at both
+levels (s15, t16cr). The commits after
+9be0139 change only this README, the integration manual and the run
+records. The RTL was frozen at commit f4031cc, and the weight registers
+changed after it at commit 573c1d4. Figures come from the scripts of the
+commits that first record them in the run records.
 
 ## Targets
 
@@ -105,7 +104,8 @@ cluster round 6; memory BIST on those netlists through the ring, all
 sign-off (SIGNOFF PASS, runs s10 and s11); the tile's sign-off (SIGNOFF PASS,
 run t16s); flat timing on t16 with round 6; the four-state reset check; flat
 timing that clocks every register in every mode; `make views`; the
-integration manual (`doc/integration.rst`).
+integration manual (`doc/integration.rst`); `make signoff` from a clean
+clone of the release commit 9be0139, every step passing (runs s14, t16c).
 
 Power grids. Both were derived from the current in the specification and
 judged by trials on placed and routed databases before routing
@@ -197,26 +197,11 @@ commit 214eb0a, in 909 s at commit d38933c (beside the tile's ECO), in 919 s at 
 
 Open. `signoff/pending` holds no row. Still open or not done:
 
-- `make signoff` has not run from a clean checkout to its end as one
-  command. On a clean clone of commit 9be0139 it passed every cluster step,
-  rebuilt the cluster's layouts and views byte for byte (netlist md5
-  f079beef5b2c) in 3 h 44 min, gave SIGNOFF PASS in the cluster's run s13
-  with all 109 figures equal to s11's, and passed the cluster's scan shift,
-  SLVT, floorplan and BIST checks. Its tile steps then passed through the
-  functional ECO round with the same databases as t16's, but the command
-  could not reach the tile's sign-off run in the time available. A
-  second clean clone of 9be0139, given copies of those views, ran the
-  tile's steps and rebuilt every t16 database from floorplan to the clock
-  ECO byte for byte (netlist md5 7c977e7a2697); its sign-off run t16m gives
-  SIGNOFF PASS, and flat timing, scan shift, BIST, four-state, SLVT and
-  floorplan checks pass on it (`runs/release.rst`). The lock check is not applicable in
-  a clone outside this checkout's folder.
-- Release 1.0 is not made, since the single clean `make signoff` has not
-  been compared with this README. Commit 9be0139 is the candidate, and
-  `signoff run --release` passes on both levels' layouts (s12, t16r).
-- Release 1.0 is not made, since the clean `make signoff` has not been
-  compared with this README, although `signoff run --release` passes on
-  both levels (s12, t16r).
+- `make signoff` takes about 8 h 45 min here (7 h 2 min of flow steps,
+  then 1 h 41 min of sign-off runs and checks at seven threads). The
+  release run was made in two invocations in the same folder, because the
+  first was stopped at the tile's sign-off run (`runs/release.rst`). The
+  command has not run uninterrupted in one invocation.
 - The tile's surviving mutant `plover_bank_controller.sv:79` changes only
   when a point's beats and the end of a layer come, by one cycle, which the
   interface manual leaves free (see below).
