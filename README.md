@@ -40,14 +40,14 @@ abstract model and are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | cluster +1.6 ps in every mode (s10, s11, ECO round 6); tile +27.4 ps in func and mbist, +873.8 ps in shift and capture, met at SS, TT and FF (t16s); flat timing +5.8 ps between registers (t16s with s11) | met at each level and flat |
-| hold at SS and FF | slack >= 0 | cluster +5.0 ps at FF (s10, s11); tile +12.1 ps at FF and +18.1 ps at SS, every mode (t16s); flat timing between registers +16.0 ps at SS and +5.0 ps at FF in func (t16s with s11) | met at each level and flat |
-| static IR drop at 1.25x peak power | <= 3% per rail (0.6% cluster, 1.8% tile at 1x) | cluster 0.48% VDD, 0.48% VSS (s10, at the tile's landing points); tile 1.59% VDD, 1.56% VSS (t16s, at the bumps) | met at both levels |
+| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | cluster +1.6 ps in func and mbist, +1,375.5 ps in shift and capture (s11, s14, ECO round 6); tile +27.4 ps in func and mbist, +873.8 ps in shift and capture, met at SS, TT and FF (t16s, t16c); flat timing +5.8 ps between registers (t16c with s14) | met at each level and flat |
+| hold at SS and FF | slack >= 0 | cluster +14.1 ps at SS, +5.0 ps at FF, every mode (s11, s14); tile +18.1 ps at SS, +12.1 ps at FF, every mode (t16s, t16c); flat timing between registers +16.0 ps at SS and +5.0 ps at FF in every mode (t16c with s14) | met at each level and flat |
+| static IR drop at 1.25x peak power | <= 3% per rail (0.6% cluster, 1.8% tile at 1x) | cluster 0.481% VDD, 0.482% VSS (s11, s14, at the tile's landing points); tile 1.586% VDD, 1.561% VSS (t16s, t16c, at the bumps) | met at both levels |
 | SLVT share | <= 35% of cells | cluster 11.5% of 56,566 (round 6), spine 4.6% of 27,652 (t16 with its clock ECO) (`make cluster-vt tile-vt`) | met |
 | cluster utilization at RTL freeze | 54% | 54.0% (12,467.7 um² of cells and SRAMs on 23,090 um² of core at the freeze netlist) | met, outline derived in the specification |
 | channels between clusters | <= 12 um | 9.996 um (`make tile-check`, t16) | met |
-| gather latency, no bank conflict | <= 9 cycles | 7 (goal in t16s) | met |
-| workload, 16 points a cluster | <= 35,200 cycles | 34,934 (goal in t16s) | met |
+| gather latency, no bank conflict | <= 9 cycles | 7 (goal in t16s, t16c) | met |
+| workload, 16 points a cluster | <= 35,200 cycles | 34,934 (goal in t16s, t16c) | met |
 | cells | cluster 56,000, tile 30,000 | cluster 52,443 at synthesis, 56,566 routed (round 6); spine 27,652 routed (t16 with its clock ECO) | within limits |
 
 ## Using it
@@ -193,7 +193,7 @@ without resizing for the floorplan check. On clean clones with an empty
 HOME it passed in 695 s at commit f973382, beside the tile's detailed route,
 in 520 s at commit 1d7c74a, in 535 s at commit cf89e36, in 557 s at commit c1474c4, in 684 s at
 commit 5f0d410 (after the weight register change), in 735 s at commit 7e6dbe9, in 537 s at
-commit 214eb0a, in 909 s at commit d38933c (beside the tile's ECO), in 919 s at commit 4aac681 and in 646 s at commit 9be0139 (beside the clean rebuild).
+commit 214eb0a, in 909 s at commit d38933c (beside the tile's ECO), in 919 s at commit 4aac681, in 646 s at commit 9be0139 (beside the clean rebuild) and in 668 s at commit d4483ba, which records the release.
 
 Open. `signoff/pending` holds no row. Still open or not done:
 
