@@ -775,6 +775,116 @@ bist-selftest:
 	@$(BIST) selftest
 
 
+# the tile's written abstract: M7 open over every reserved band, both supplies, signal pins on the west and south edges
+TILE_LEF_CHECK = $(OWN_OPENROAD) scripts/check_tile_lef.tcl
+
+.PHONY: tile-lef-check tile-lef-selftest
+
+tile-lef-check:
+	@LEF_CHECK_DB=$(TILE_FINAL)/6_final.odb LEF_CHECK_LEF=$(TILE_VIEWS)/plover_tile.lef $(TILE_LEF_CHECK)
+
+# three bands on a 40 x 30 um die; the good abstract must pass, and each bad one and a missing file must fail on that
+# rule alone
+tile-lef-selftest:
+	@mkdir -p $(OWN_WORK)
+	@printf 'read_lef %s\nread_def %s\nwrite_db %s\n' $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  tests/cases/tile_lef_bands.def $(OWN_WORK)/tile_lef_bands.odb > $(OWN_WORK)/tile_lef_case.tcl
+	@$(OWN_OPENROAD) $(OWN_WORK)/tile_lef_case.tcl > $(OWN_WORK)/tile_lef_case.log 2>&1 || \
+	  { echo "FAIL tile-lef-selftest: case not built, see $(OWN_WORK)/tile_lef_case.log"; exit 1; }
+	@LEF_CHECK_DB=$(OWN_WORK)/tile_lef_bands.odb LEF_CHECK_LEF=tests/cases/tile_lef_good.lef $(TILE_LEF_CHECK) \
+	  > $(OWN_WORK)/tile_lef_good.log 2>&1 || \
+	  { echo "FAIL tile-lef-selftest: the check failed on tests/cases/tile_lef_good.lef, see $(OWN_WORK)/tile_lef_good.log"; exit 1; }; \
+	grep -q '^open on M7: 3 of 3 reserved bands, width 4.000 um' $(OWN_WORK)/tile_lef_good.log || \
+	  { echo "FAIL tile-lef-selftest: the three bands are not open in $(OWN_WORK)/tile_lef_good.log"; exit 1; }; \
+	echo "ok   tile_lef_good: $$(grep '^PASS tile lef:' $(OWN_WORK)/tile_lef_good.log)"
+	@for entry in "tests/cases/tile_lef_m7_band.lef:M7 obstruction " "tests/cases/tile_lef_no_vss.lef:no supply pin VSS " \
+	  "tests/cases/tile_lef_pin_east.lef:signal pin out_axis_tvalid " "tests/cases/tile_lef_size.lef:SIZE 40.000 BY 32.000 " \
+	  "$(OWN_WORK)/tile_lef_missing.lef:no file at "; do \
+	  abstract=$${entry%%:*}; expected="FAIL tile lef: $${entry#*:}"; log=$(OWN_WORK)/$$(basename $$abstract .lef).log; \
+	  if LEF_CHECK_DB=$(OWN_WORK)/tile_lef_bands.odb LEF_CHECK_LEF=$$abstract $(TILE_LEF_CHECK) > $$log 2>&1; then \
+	    echo "FAIL tile-lef-selftest: the check passed on $$abstract"; exit 1; \
+	  fi; \
+	  found=$$(grep '^FAIL tile lef:' $$log); \
+	  if [ "$$(grep -c '^FAIL tile lef:' $$log)" -ne 1 ] || [ "$${found#"$$expected"}" = "$$found" ]; then \
+	    echo "FAIL tile-lef-selftest: $$abstract did not fail on '$$expected' alone, see $$log"; exit 1; \
+	  fi; \
+	  echo "ok   $$(basename $$abstract .lef): $$found"; \
+	done
+
+
+# layout tables of the integration manual, from both levels' final databases and the tile's written abstract; the
+# check fails when the committed doc/layout_tables.rst no longer matches them
+LAYOUT_TABLES = doc/layout_tables.rst
+TABLES_CLUSTER_DB = $(CLUSTER_FINAL)/6_final.odb
+TABLES_TILE_DB = $(TILE_FINAL)/6_final.odb
+TABLES_TILE_LEF = $(TILE_VIEWS)/plover_tile.lef
+TABLES_GENERATE = TABLES_CLUSTER_DB=$(TABLES_CLUSTER_DB) TABLES_TILE_DB=$(TABLES_TILE_DB) TABLES_TILE_LEF=$(TABLES_TILE_LEF) \
+  $(OWN_OPENROAD) scripts/layout_tables.tcl
+TABLES_OTHER_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+
+.PHONY: integration-tables integration-tables-check integration-tables-selftest
+
+integration-tables:
+	@TABLES_OUTPUT=$(abspath $(LAYOUT_TABLES)) $(TABLES_GENERATE)
+
+integration-tables-check:
+	@mkdir -p $(OWN_WORK)
+	@rm -f $(OWN_WORK)/layout_tables.rst
+	@TABLES_OUTPUT=$(OWN_WORK)/layout_tables.rst $(TABLES_GENERATE) > $(OWN_WORK)/layout_tables.log 2>&1 || \
+	  { grep '^FAIL' $(OWN_WORK)/layout_tables.log || tail -3 $(OWN_WORK)/layout_tables.log; exit 1; }
+	@[ -f $(LAYOUT_TABLES) ] || { echo "FAIL integration tables: no $(LAYOUT_TABLES)"; exit 1; }
+	@if ! cmp -s $(LAYOUT_TABLES) $(OWN_WORK)/layout_tables.rst; then \
+	  echo "FAIL integration tables: $(LAYOUT_TABLES) differs from the layout's, written to $(OWN_WORK)/layout_tables.rst"; \
+	  diff $(LAYOUT_TABLES) $(OWN_WORK)/layout_tables.rst | head -n 12; exit 1; \
+	fi; \
+	echo "integration tables: $(LAYOUT_TABLES) matches $$(head -1 $(LAYOUT_TABLES) | sed 's/.* from //; s/;.*//')"
+
+# The check against a fresh copy, which it must pass, and against that copy with the tile's die width changed, then
+# the generator without its tile database and with the abstract of another macro. A failed run must leave the
+# previous output as it was.
+integration-tables-selftest:
+	@mkdir -p $(OWN_WORK)
+	@TABLES_OUTPUT=$(OWN_WORK)/tables_fresh.rst $(TABLES_GENERATE) > $(OWN_WORK)/tables_fresh.log 2>&1 || \
+	  { grep '^FAIL' $(OWN_WORK)/tables_fresh.log; echo "FAIL integration-tables-selftest: no tables from the layout"; exit 1; }
+	@$(MAKE) --no-print-directory integration-tables-check LAYOUT_TABLES=$(OWN_WORK)/tables_fresh.rst \
+	  > $(OWN_WORK)/tables_check_fresh.log 2>&1 || \
+	  { cat $(OWN_WORK)/tables_check_fresh.log; echo "FAIL integration-tables-selftest: the check failed on a fresh copy"; exit 1; }
+	@echo "ok   fresh copy: $$(grep -m1 '^integration tables:' $(OWN_WORK)/tables_check_fresh.log)"
+	@awk '!changed && /^     - [0-9.]+ x [0-9.]+$$/ { $$0 = sprintf("     - %.3f x %s", $$2 + 1.08, $$4); changed = 1 } 1' \
+	  $(OWN_WORK)/tables_fresh.rst > $(OWN_WORK)/tables_stale.rst
+	@[ $$(diff $(OWN_WORK)/tables_fresh.rst $(OWN_WORK)/tables_stale.rst | grep -c '^[<>]') -eq 2 ] || \
+	  { echo "FAIL integration-tables-selftest: the stale copy does not differ in exactly one line"; exit 1; }
+	@if $(MAKE) --no-print-directory integration-tables-check LAYOUT_TABLES=$(OWN_WORK)/tables_stale.rst \
+	  > $(OWN_WORK)/tables_check_stale.log 2>&1; then \
+	  echo "FAIL integration-tables-selftest: the check passed on a copy with the die width changed"; exit 1; \
+	fi; \
+	grep -q '^FAIL integration tables: .* differs' $(OWN_WORK)/tables_check_stale.log && \
+	  grep -q "^< $$(diff $(OWN_WORK)/tables_fresh.rst $(OWN_WORK)/tables_stale.rst | sed -n 's/^> //p')$$" \
+	  $(OWN_WORK)/tables_check_stale.log || \
+	  { echo "FAIL integration-tables-selftest: no diff of the changed figure, see $(OWN_WORK)/tables_check_stale.log"; exit 1; }; \
+	echo "ok   stale copy: $$(grep -m1 '^FAIL integration tables:' $(OWN_WORK)/tables_check_stale.log)"; \
+	grep -E '^([0-9]|<|>|---)' $(OWN_WORK)/tables_check_stale.log | sed 's/^/     /'
+	@cp $(OWN_WORK)/tables_fresh.rst $(OWN_WORK)/tables_kept.rst
+	@if TABLES_TILE_DB=$(OWN_WORK)/missing.odb TABLES_OUTPUT=$(OWN_WORK)/tables_kept.rst \
+	  TABLES_CLUSTER_DB=$(TABLES_CLUSTER_DB) TABLES_TILE_LEF=$(TABLES_TILE_LEF) \
+	  $(OWN_OPENROAD) scripts/layout_tables.tcl > $(OWN_WORK)/tables_missing.log 2>&1; then \
+	  echo "FAIL integration-tables-selftest: the generator passed without a tile database"; exit 1; \
+	fi; \
+	grep -q '^FAIL layout tables: no input .*missing.odb' $(OWN_WORK)/tables_missing.log && \
+	  cmp -s $(OWN_WORK)/tables_fresh.rst $(OWN_WORK)/tables_kept.rst || \
+	  { echo "FAIL integration-tables-selftest: no failure on the missing database, or the output changed"; exit 1; }; \
+	echo "ok   missing database: $$(grep -m1 '^FAIL layout tables:' $(OWN_WORK)/tables_missing.log)"
+	@if TABLES_TILE_LEF=$(TABLES_OTHER_LEF) TABLES_OUTPUT=$(OWN_WORK)/tables_kept.rst \
+	  TABLES_CLUSTER_DB=$(TABLES_CLUSTER_DB) TABLES_TILE_DB=$(TABLES_TILE_DB) \
+	  $(OWN_OPENROAD) scripts/layout_tables.tcl > $(OWN_WORK)/tables_other_lef.log 2>&1; then \
+	  echo "FAIL integration-tables-selftest: the generator passed on the abstract of another macro"; exit 1; \
+	fi; \
+	grep -q '^FAIL layout tables: .* holds no macro' $(OWN_WORK)/tables_other_lef.log && \
+	  cmp -s $(OWN_WORK)/tables_fresh.rst $(OWN_WORK)/tables_kept.rst && ! ls $(OWN_WORK)/tables_kept.rst.*.partial > /dev/null 2>&1 || \
+	  { echo "FAIL integration-tables-selftest: no failure on another macro's abstract, or the output changed"; exit 1; }; \
+	echo "ok   abstract of another macro: $$(grep -m1 '^FAIL layout tables:' $(OWN_WORK)/tables_other_lef.log)"
+
+
 # hand-off views of both levels, each from the final database that CLUSTER_FINAL and TILE_FINAL name
 .PHONY: views
 views: cluster-views tile-views

@@ -87,6 +87,7 @@ jobs_started+=($!)
 
 # four-state reset check on the RTL, and the own checks against their bad cases
 step xcheck make xcheck-rtl xcheck-selftest || status=1
+step lef_check make tile-lef-selftest || status=1
 
 for job in "${jobs_started[@]}"; do
   wait $job || status=1
