@@ -77,12 +77,12 @@ CLUSTER_REPORT = $(CLUSTER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/plover_cluster/re
 CLUSTER_CTS_SCRIPTS = flow/plover_cluster/config.mk flow/lib/scan_stitch.tcl flow/lib/free_test_ports.tcl \
   flow/plover_cluster/cts.tcl flow/plover_cluster/cts_repair.tcl flow/plover_cluster/size_clock_gates.tcl
 
-.PHONY: cluster-cts cluster-grt cluster-route cluster-finish cluster-views cluster-route-image
+.PHONY: cluster-cts cluster-grt cluster-route cluster-finish cluster-views cluster-route-image cluster-reports
 
-cluster-cts: $(CLUSTER_REPORTS)/4_cts_func.rpt
-cluster-grt: $(CLUSTER_REPORTS)/5_1_grt_func.rpt
-cluster-route: $(CLUSTER_REPORTS)/5_route_func.rpt
-cluster-finish: $(CLUSTER_REPORTS)/6_final_func.rpt
+cluster-cts: $(CLUSTER_BASE)/4_cts.odb
+cluster-grt: $(CLUSTER_BASE)/5_1_grt.odb
+cluster-route: $(CLUSTER_BASE)/5_route.odb
+cluster-finish: $(CLUSTER_BASE)/6_final.odb
 cluster-views: $(CLUSTER_VIEWS)/plover_cluster.lef
 
 $(CLUSTER_BASE)/4_cts.odb: $(CLUSTER_PLACED) $(CLUSTER_CTS_SCRIPTS)
@@ -94,9 +94,16 @@ $(CLUSTER_BASE)/5_1_grt.odb: $(CLUSTER_BASE)/4_cts.odb flow/plover_cluster/globa
 $(CLUSTER_BASE)/5_route.odb: $(CLUSTER_BASE)/5_1_grt.odb
 	$(CLUSTER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# A layout that only feeds the next stage is finished without the flow's metrics and grid analysis, which nothing
+# reads: only the database, netlist and parasitics that the next stage reads are written. Its gds is left to the
+# pattern rules below.
+INTERMEDIATE_FINISH = SKIP_REPORT_METRICS=1 PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
+
 $(CLUSTER_BASE)/6_final.odb: $(CLUSTER_BASE)/5_route.odb
-	$(CLUSTER_ORFS) do-finish
-	$(CLUSTER_ORFS) do-gds
+	$(CLUSTER_ORFS) $(INTERMEDIATE_FINISH) do-finish
+
+$(CLUSTER_WORK)/results/asap7/plover_cluster/%/6_final.gds: $(CLUSTER_WORK)/results/asap7/plover_cluster/%/6_final.odb
+	$(CLUSTER_ORFS) FLOW_VARIANT=$* do-gds
 
 # timing, clock, scan, area and routing figures of a stage
 $(CLUSTER_REPORTS)/%_func.rpt: $(CLUSTER_BASE)/%.odb flow/plover_cluster/report_stage.tcl
@@ -109,7 +116,7 @@ CLUSTER_ECO_REPORTS = $(CLUSTER_WORK)/reports/asap7/plover_cluster/eco
 CLUSTER_ECO_HOLD_MARGIN = 5
 
 .PHONY: cluster-eco
-cluster-eco: $(CLUSTER_ECO_REPORTS)/6_final_func.rpt
+cluster-eco: $(CLUSTER_ECO)/6_final.odb
 
 $(CLUSTER_ECO)/5_route.odb: $(CLUSTER_BASE)/6_final.odb flow/lib/eco.tcl
 	mkdir -p $(CLUSTER_ECO) $(CLUSTER_ECO_REPORTS) $(CLUSTER_WORK)/logs/asap7/plover_cluster/eco
@@ -120,8 +127,7 @@ $(CLUSTER_ECO)/5_route.odb: $(CLUSTER_BASE)/6_final.odb flow/lib/eco.tcl
 	  ECO_ROUTE_SETTINGS=$(CURDIR)/flow/plover_cluster/global_route.tcl
 
 $(CLUSTER_ECO)/6_final.odb: $(CLUSTER_ECO)/5_route.odb
-	$(CLUSTER_ORFS) FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/lib/supply_connect.tcl do-finish
-	$(CLUSTER_ORFS) FLOW_VARIANT=eco do-gds
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/lib/supply_connect.tcl $(INTERMEDIATE_FINISH) do-finish
 
 $(CLUSTER_ECO_REPORTS)/6_final_func.rpt: $(CLUSTER_ECO)/6_final.odb flow/plover_cluster/report_stage.tcl
 	$(CLUSTER_REPORT) FLOW_VARIANT=eco REPORT_STAGE=6_final REPORT_MODE=func RUN_LOG_NAME_STEM=6_final_report_func
@@ -134,7 +140,7 @@ CLUSTER_ECO2_REPORTS = $(CLUSTER_WORK)/reports/asap7/plover_cluster/eco2
 CLUSTER_ECO2_SETUP_MARGIN = 2
 
 .PHONY: cluster-eco2
-cluster-eco2: $(CLUSTER_ECO2_REPORTS)/6_final_func.rpt
+cluster-eco2: $(CLUSTER_ECO2)/6_final.odb
 
 $(CLUSTER_ECO2)/5_route.odb: $(CLUSTER_ECO)/6_final.odb flow/lib/eco.tcl
 	mkdir -p $(CLUSTER_ECO2) $(CLUSTER_ECO2_REPORTS) $(CLUSTER_WORK)/logs/asap7/plover_cluster/eco2
@@ -145,8 +151,7 @@ $(CLUSTER_ECO2)/5_route.odb: $(CLUSTER_ECO)/6_final.odb flow/lib/eco.tcl
 	  ECO_SDC=$(CURDIR)/constraints/plover_cluster.func.sdc ECO_ROUTE_SETTINGS=$(CURDIR)/flow/plover_cluster/global_route.tcl
 
 $(CLUSTER_ECO2)/6_final.odb: $(CLUSTER_ECO2)/5_route.odb
-	$(CLUSTER_ORFS) FLOW_VARIANT=eco2 PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/lib/supply_connect.tcl do-finish
-	$(CLUSTER_ORFS) FLOW_VARIANT=eco2 do-gds
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco2 PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/lib/supply_connect.tcl $(INTERMEDIATE_FINISH) do-finish
 
 $(CLUSTER_ECO2_REPORTS)/6_final_func.rpt: $(CLUSTER_ECO2)/6_final.odb flow/plover_cluster/report_stage.tcl
 	$(CLUSTER_REPORT) FLOW_VARIANT=eco2 REPORT_STAGE=6_final REPORT_MODE=func RUN_LOG_NAME_STEM=6_final_report_func
@@ -159,7 +164,7 @@ CLUSTER_ECO3_SETUP_MARGIN = 5
 ECO_NEIGHBOUR_PINS = 16
 
 .PHONY: cluster-eco3
-cluster-eco3: $(CLUSTER_ECO3_REPORTS)/6_final_func.rpt
+cluster-eco3: $(CLUSTER_ECO3)/6_final.odb
 
 $(CLUSTER_ECO3)/5_route.odb: $(CLUSTER_ECO2)/6_final.odb flow/lib/eco.tcl
 	mkdir -p $(CLUSTER_ECO3) $(CLUSTER_ECO3_REPORTS) $(CLUSTER_WORK)/logs/asap7/plover_cluster/eco3
@@ -171,8 +176,7 @@ $(CLUSTER_ECO3)/5_route.odb: $(CLUSTER_ECO2)/6_final.odb flow/lib/eco.tcl
 	  ECO_SDC=$(CURDIR)/constraints/plover_cluster.func.sdc ECO_ROUTE_SETTINGS=$(CURDIR)/flow/plover_cluster/global_route.tcl
 
 $(CLUSTER_ECO3)/6_final.odb: $(CLUSTER_ECO3)/5_route.odb
-	$(CLUSTER_ORFS) FLOW_VARIANT=eco3 PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/lib/supply_connect.tcl do-finish
-	$(CLUSTER_ORFS) FLOW_VARIANT=eco3 do-gds
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco3 PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/lib/supply_connect.tcl $(INTERMEDIATE_FINISH) do-finish
 
 $(CLUSTER_ECO3_REPORTS)/6_final_func.rpt: $(CLUSTER_ECO3)/6_final.odb flow/plover_cluster/report_stage.tcl
 	$(CLUSTER_REPORT) FLOW_VARIANT=eco3 REPORT_STAGE=6_final REPORT_MODE=func RUN_LOG_NAME_STEM=6_final_report_func
@@ -231,7 +235,7 @@ CLUSTER_ECO6 = $(CLUSTER_WORK)/results/asap7/plover_cluster/eco6
 CLUSTER_ECO6_REPORTS = $(CLUSTER_WORK)/reports/asap7/plover_cluster/eco6
 
 .PHONY: cluster-eco6
-cluster-eco6: $(CLUSTER_ECO6_REPORTS)/6_final_func.rpt
+cluster-eco6: $(CLUSTER_ECO6)/6_final.odb $(CLUSTER_ECO6)/6_final.gds
 
 $(CLUSTER_ECO6)/5_route.odb: $(CLUSTER_ECO3)/6_final.odb flow/lib/eco.tcl
 	mkdir -p $(CLUSTER_ECO6) $(CLUSTER_ECO6_REPORTS) $(CLUSTER_WORK)/logs/asap7/plover_cluster/eco6
@@ -244,7 +248,6 @@ $(CLUSTER_ECO6)/5_route.odb: $(CLUSTER_ECO3)/6_final.odb flow/lib/eco.tcl
 
 $(CLUSTER_ECO6)/6_final.odb: $(CLUSTER_ECO6)/5_route.odb
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco6 PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/lib/supply_connect.tcl do-finish
-	$(CLUSTER_ORFS) FLOW_VARIANT=eco6 do-gds
 
 $(CLUSTER_ECO6_REPORTS)/6_final_func.rpt: $(CLUSTER_ECO6)/6_final.odb flow/plover_cluster/report_stage.tcl
 	$(CLUSTER_REPORT) FLOW_VARIANT=eco6 REPORT_STAGE=6_final REPORT_MODE=func RUN_LOG_NAME_STEM=6_final_report_func
@@ -254,7 +257,7 @@ $(CLUSTER_ECO6_REPORTS)/6_final_func.rpt: $(CLUSTER_ECO6)/6_final.odb flow/plove
 # the final layout is round 6's. One corner a session, since several loaded give every view the slow clock-to-output.
 CLUSTER_FINAL = $(CLUSTER_ECO6)
 CLUSTER_MODES = func shift capture mbist
-$(CLUSTER_VIEWS)/plover_cluster.lef: $(CLUSTER_FINAL)/6_final.odb flow/plover_cluster/views.tcl
+$(CLUSTER_VIEWS)/plover_cluster.lef: $(CLUSTER_FINAL)/6_final.odb $(CLUSTER_FINAL)/6_final.gds flow/plover_cluster/views.tcl
 	mkdir -p $(CLUSTER_VIEWS)
 	for corner in slow typical fast; do \
 	  $(CLUSTER_ORFS) FLOW_VARIANT=$(notdir $(CLUSTER_FINAL)) run RUN_SCRIPT=$(CURDIR)/flow/plover_cluster/views.tcl \
@@ -267,6 +270,12 @@ $(CLUSTER_VIEWS)/plover_cluster.lef: $(CLUSTER_FINAL)/6_final.odb flow/plover_cl
 	cp $(CLUSTER_FINAL)/6_final.v $(CLUSTER_VIEWS)/plover_cluster.v
 	cp $(CLUSTER_FINAL)/6_final.spef $(CLUSTER_VIEWS)/plover_cluster.spef
 	cp $(CLUSTER_FINAL)/6_final.gds $(CLUSTER_VIEWS)/plover_cluster.gds
+
+# every stage report of the base and the final layout's, which no later step reads, so make signoff writes them beside
+# the tile flow
+CLUSTER_STAGE_REPORTS = $(addprefix $(CLUSTER_REPORTS)/,4_cts_func.rpt 5_1_grt_func.rpt 5_route_func.rpt 6_final_func.rpt) \
+  $(CLUSTER_WORK)/reports/asap7/plover_cluster/$(notdir $(CLUSTER_FINAL))/6_final_func.rpt
+cluster-reports: $(CLUSTER_STAGE_REPORTS)
 
 # the cluster's sign-off feed points at the tile's landing pitch, committed as signoff/plover_cluster.landings.toml
 .PHONY: cluster-landings
@@ -359,19 +368,33 @@ TILE_CTS_SCRIPTS = flow/lib/scan_stitch.tcl flow/lib/free_test_ports.tcl flow/pl
 TILE_REPORTS = $(TILE_WORK)/reports/asap7/plover_tile/base
 TILE_MODES = shift capture mbist func
 
-.PHONY: tile-cts tile-grt tile-route tile-finish tile-views tile-route-image
+.PHONY: tile-cts tile-grt tile-route tile-finish tile-views tile-route-image tile-reports
 
-tile-cts: $(TILE_REPORTS)/4_cts_func.rpt
-tile-grt: $(TILE_REPORTS)/5_1_grt_func.rpt
-tile-route: $(TILE_REPORTS)/5_route_func.rpt
-tile-finish: $(TILE_REPORTS)/6_final_func.rpt
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-finish: $(TILE_RESULTS)/6_final.odb
 tile-views: $(TILE_VIEWS)/plover_tile.lef
 
-# each stage's report in every mode, the functional one last since it stands for the whole
-$(TILE_REPORTS)/%_func.rpt: $(TILE_RESULTS)/%.odb flow/plover_tile/report_stage.tcl
+# a stage's report in every mode, the modes side by side with two threads each, so the four stay within the stage's
+# eight (variant, stage); the functional report is the target and goes when any mode fails
+TILE_REPORT_THREADS = 2
+define tile_mode_reports
+	pids=""; \
 	for mode in $(TILE_MODES); do \
-	  $(TILE_REPORT) REPORT_STAGE=$* REPORT_MODE=$$mode RUN_LOG_NAME_STEM=$*_report_$$mode || exit 1; \
-	done
+	  $(TILE_REPORT) FLOW_VARIANT=$(1) NUM_CORES=$(TILE_REPORT_THREADS) REPORT_STAGE=$(2) REPORT_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=$(2)_report_$$mode > /dev/null 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then \
+	  rm -f $@; echo "FAIL: a $(2) report of $(1), see $(TILE_WORK)/logs/asap7/plover_tile/$(1)/$(2)_report_*.log"; exit 1; \
+	fi
+endef
+
+$(TILE_REPORTS)/%_func.rpt: $(TILE_RESULTS)/%.odb flow/plover_tile/report_stage.tcl
+	$(call tile_mode_reports,base,$*)
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_CTS_SCRIPTS) $(TILE_CLUSTER_MODELS)
 	$(TILE_ORFS) do-cts
@@ -387,11 +410,14 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb flow/plover_tile/global_r
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
 	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(TILE_ORFS) $(INTERMEDIATE_FINISH) do-finish
+
 # the cluster's gds goes into the merge when it exists; until then the tile's gds holds the cluster as an empty cell.
 # A new cluster gds merges again.
-$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb $(wildcard $(CLUSTER_VIEWS)/plover_cluster.gds)
-	$(TILE_ORFS) do-finish
-	$(TILE_ORFS) do-gds
+$(TILE_WORK)/results/asap7/plover_tile/%/6_final.gds: $(TILE_WORK)/results/asap7/plover_tile/%/6_final.odb \
+  $(wildcard $(CLUSTER_VIEWS)/plover_cluster.gds)
+	$(TILE_ORFS) FLOW_VARIANT=$* do-gds
 
 # Hold in the test modes first, as the flow variant eco_test, in capture mode, where one clock reaches the ring's and
 # the core's trees and the clock gates pass it. The global route's second balance moves the trees after the hold
@@ -411,7 +437,7 @@ $(TILE_ECO_TEST)/5_route.odb: $(TILE_RESULTS)/6_final.odb flow/lib/eco.tcl
 	  ECO_ROUTE_SETTINGS=$(CURDIR)/flow/plover_tile/global_route.tcl
 
 $(TILE_ECO_TEST)/6_final.odb: $(TILE_ECO_TEST)/5_route.odb
-	$(TILE_ORFS) FLOW_VARIANT=eco_test do-finish
+	$(TILE_ORFS) FLOW_VARIANT=eco_test $(INTERMEDIATE_FINISH) do-finish
 
 # then shift mode, as the flow variant eco_shift. The capture round, timed with the port budgets' reference chosen on
 # the extracted parasitics, left scan_in[39] into the ring chain at -20.0 ps at SS in shift (run t14), since shift
@@ -432,7 +458,7 @@ $(TILE_ECO_SHIFT)/5_route.odb: $(TILE_ECO_TEST)/6_final.odb flow/lib/eco.tcl flo
 	  NET_NAMES_DB=$(TILE_ECO_SHIFT)/5_route.odb
 
 $(TILE_ECO_SHIFT)/6_final.odb: $(TILE_ECO_SHIFT)/5_route.odb
-	$(TILE_ORFS) FLOW_VARIANT=eco_shift do-finish
+	$(TILE_ORFS) FLOW_VARIANT=eco_shift $(INTERMEDIATE_FINISH) do-finish
 
 # then slew, setup and hold in the functional mode on that layout, as the flow variant eco, with the same script as
 # the cluster's. The resizer read a scan path's hold 9.3 ps better on its estimates than the extraction did (run t14:
@@ -443,7 +469,7 @@ TILE_ECO_HOLD_MARGIN = 12
 TILE_ECO_SETUP_MARGIN = 5
 
 .PHONY: tile-eco
-tile-eco: $(TILE_ECO_REPORTS)/6_final_func.rpt
+tile-eco: $(TILE_ECO)/6_final.odb
 
 $(TILE_ECO)/5_route.odb: $(TILE_ECO_SHIFT)/6_final.odb flow/lib/eco.tcl flow/lib/net_names.tcl
 	mkdir -p $(TILE_ECO) $(TILE_ECO_REPORTS) $(TILE_WORK)/logs/asap7/plover_tile/eco
@@ -458,13 +484,10 @@ $(TILE_ECO)/5_route.odb: $(TILE_ECO_SHIFT)/6_final.odb flow/lib/eco.tcl flow/lib
 	  NET_NAMES_DB=$(TILE_ECO)/5_route.odb
 
 $(TILE_ECO)/6_final.odb: $(TILE_ECO)/5_route.odb
-	$(TILE_ORFS) FLOW_VARIANT=eco do-finish
-	$(TILE_ORFS) FLOW_VARIANT=eco do-gds
+	$(TILE_ORFS) FLOW_VARIANT=eco $(INTERMEDIATE_FINISH) do-finish
 
 $(TILE_ECO_REPORTS)/6_final_func.rpt: $(TILE_ECO)/6_final.odb flow/plover_tile/report_stage.tcl
-	for mode in $(TILE_MODES); do \
-	  $(TILE_REPORT) FLOW_VARIANT=eco REPORT_STAGE=6_final REPORT_MODE=$$mode RUN_LOG_NAME_STEM=6_final_report_$$mode || exit 1; \
-	done
+	$(call tile_mode_reports,eco,6_final)
 
 # Last, as the flow variant eco_clock, register clock pins still over the clock slew limit on the routes move to a
 # neighbouring leaf. The limit is taken at the slow corner, where every clock pin's slew is above its typical one.
@@ -473,7 +496,7 @@ TILE_ECO_CLOCK_REPORTS = $(TILE_WORK)/reports/asap7/plover_tile/eco_clock
 TILE_ECO_CLOCK_SLEW = 60
 
 .PHONY: tile-eco-clock
-tile-eco-clock: $(TILE_ECO_CLOCK_REPORTS)/6_final_func.rpt
+tile-eco-clock: $(TILE_ECO_CLOCK)/6_final.odb $(TILE_ECO_CLOCK)/6_final.gds
 
 $(TILE_ECO_CLOCK)/5_route.odb: $(TILE_ECO)/6_final.odb flow/plover_tile/eco_clock.tcl
 	mkdir -p $(TILE_ECO_CLOCK) $(TILE_ECO_CLOCK_REPORTS) $(TILE_WORK)/logs/asap7/plover_tile/eco_clock
@@ -484,17 +507,14 @@ $(TILE_ECO_CLOCK)/5_route.odb: $(TILE_ECO)/6_final.odb flow/plover_tile/eco_cloc
 
 $(TILE_ECO_CLOCK)/6_final.odb: $(TILE_ECO_CLOCK)/5_route.odb
 	$(TILE_ORFS) FLOW_VARIANT=eco_clock do-finish
-	$(TILE_ORFS) FLOW_VARIANT=eco_clock do-gds
 
 $(TILE_ECO_CLOCK_REPORTS)/6_final_func.rpt: $(TILE_ECO_CLOCK)/6_final.odb flow/plover_tile/report_stage.tcl
-	for mode in $(TILE_MODES); do \
-	  $(TILE_REPORT) FLOW_VARIANT=eco_clock REPORT_STAGE=6_final REPORT_MODE=$$mode RUN_LOG_NAME_STEM=6_final_report_$$mode || exit 1; \
-	done
+	$(call tile_mode_reports,eco_clock,6_final)
 
 # one corner a session, since several loaded give every view the slow clock-to-output; TILE_FINAL names the results
 # folder of the flow variant that the views come from
 TILE_FINAL = $(TILE_ECO_CLOCK)
-$(TILE_VIEWS)/plover_tile.lef: $(TILE_FINAL)/6_final.odb flow/plover_tile/views.tcl
+$(TILE_VIEWS)/plover_tile.lef: $(TILE_FINAL)/6_final.odb $(TILE_FINAL)/6_final.gds flow/plover_tile/views.tcl
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow typical fast; do \
 	  $(TILE_ORFS) FLOW_VARIANT=$(notdir $(TILE_FINAL)) run RUN_SCRIPT=$(CURDIR)/flow/plover_tile/views.tcl \
@@ -507,6 +527,12 @@ $(TILE_VIEWS)/plover_tile.lef: $(TILE_FINAL)/6_final.odb flow/plover_tile/views.
 	cp $(TILE_FINAL)/6_final.v $(TILE_VIEWS)/plover_tile.v
 	cp $(TILE_FINAL)/6_final.spef $(TILE_VIEWS)/plover_tile.spef
 	cp $(TILE_FINAL)/6_final.gds $(TILE_VIEWS)/plover_tile.gds
+
+# every stage report of the base in every mode and the final layout's, which no later step reads, so make signoff
+# writes them beside the tile's sign-off run
+TILE_STAGE_REPORTS = $(addprefix $(TILE_REPORTS)/,4_cts_func.rpt 5_1_grt_func.rpt 5_route_func.rpt 6_final_func.rpt) \
+  $(TILE_WORK)/reports/asap7/plover_tile/$(notdir $(TILE_FINAL))/6_final_func.rpt
+tile-reports: $(TILE_STAGE_REPORTS)
 
 # the bump feed points that the power grid stage wrote, as the sign-off configuration's power table;
 # committed as signoff/plover_tile.bumps.toml
@@ -689,21 +715,30 @@ FLAT_STA = sta -no_init -no_splash -exit
 FLAT_MODES = func mbist shift capture
 .PHONY: flat-timing flat-timing-selftest
 
+# the eight sessions side by side, their verdicts printed in order
 flat-timing:
 	@mkdir -p $(FLAT_WORK)
-	@failed=0; \
+	@pids=""; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in slow fast; do \
-	    spef=$(FLAT_CLUSTER_OUT)/parasitics/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
-	    if FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LEG_BUDGETS="$(FLAT_LEG_BUDGETS)" FLAT_EXTRA_SDC= \
-	      TILE_NETLIST=$(FLAT_TILE_OUT)/layout/final.v \
-	      TILE_SPEF=$(FLAT_TILE_OUT)/parasitics/$$( [ $$corner = slow ] && echo SS || echo FF ).spef \
-	      CLUSTER_NETLIST=$(FLAT_CLUSTER_OUT)/layout/final.v CLUSTER_SPEF=$$spef FLOW_HOME=$(FLOW_HOME) \
-	      $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_WORK)/$${mode}_$$corner.log 2>&1; then \
+	    parasitics=$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LEG_BUDGETS="$(FLAT_LEG_BUDGETS)" FLAT_EXTRA_SDC= \
+	      TILE_NETLIST=$(FLAT_TILE_OUT)/layout/final.v TILE_SPEF=$(FLAT_TILE_OUT)/parasitics/$$parasitics \
+	      CLUSTER_NETLIST=$(FLAT_CLUSTER_OUT)/layout/final.v CLUSTER_SPEF=$(FLAT_CLUSTER_OUT)/parasitics/$$parasitics \
+	      FLOW_HOME=$(FLOW_HOME) $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_WORK)/$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	failed=0; \
+	set -- $$pids; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in slow fast; do \
+	    if wait $$1; then \
 	      grep -E '^flat timing' $(FLAT_WORK)/$${mode}_$$corner.log; \
 	    else \
 	      failed=1; grep -E '^FAIL|^flat timing|Error' $(FLAT_WORK)/$${mode}_$$corner.log || tail -3 $(FLAT_WORK)/$${mode}_$$corner.log; \
 	    fi; \
+	    shift; \
 	  done; \
 	done; \
 	exit $$failed
@@ -890,9 +925,9 @@ integration-tables-selftest:
 views: cluster-views tile-views
 
 # both levels rebuilt to gds, both sign-off runs and every own check, with a table of verdicts at the end; the cluster's
-# sign-off run and checks go beside the tile flow, the tile's checks beside its sign-off run (scripts/signoff_all.sh)
-# SIGNOFF_ARGS=--dry-run lists the steps in order
-SIGNOFF_THREADS = 4
+# sign-off run and checks go beside the tile flow, the tile's checks beside its sign-off run (scripts/signoff_all.sh).
+# SIGNOFF_THREADS is the number of cores that it may use, and SIGNOFF_ARGS=--dry-run lists the steps in order.
+SIGNOFF_THREADS = 15
 SIGNOFF_ARGS =
 signoff:
 	@CLUSTER_FINAL=$(CLUSTER_FINAL) TILE_FINAL=$(TILE_FINAL) SIGNOFF_THREADS=$(SIGNOFF_THREADS) BUILD=$(BUILD) \

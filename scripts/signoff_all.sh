@@ -2,17 +2,24 @@
 # Both levels rebuilt to gds, both sign-off runs and every own check, with a table of verdicts at the end.
 # Steps that read the same databases run in order; groups that share no output run side by side:
 #   1. cluster flow to its views and landings
-#   2. the tile flow, and beside it the cluster's sign-off run and the cluster's own checks
+#   2. the tile flow, and beside it the cluster's sign-off run, the cluster's own checks and its stage reports
 #   3. the tile's sign-off run (after the cluster's, since its levels check reads that run), and beside it the tile's
-#      scan shift, the netlist four-state check, the SLVT share and the floorplan check
+#      stage reports, scan shift, the netlist four-state check, the SLVT share, the floorplan and abstract checks and
+#      the manual's layout tables
 #   4. flat timing and the tile's BIST, which read both sign-off runs' layouts
 # Each step leaves NAME.log and NAME.result (verdict and seconds) in the log folder; a step without a result is NOT-RUN.
+# SIGNOFF_THREADS is the number of cores that the command may use. The flow steps keep their own fixed thread counts
+# (6 for the cluster, 8 for the tile), and each sign-off run gets the cores left by what runs beside it.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
 logs=${SIGNOFF_LOGS:-$build/signoff_all}
-threads=${SIGNOFF_THREADS:-4}
+cores=${SIGNOFF_THREADS:-15}
+tile_flow_threads=8
+cluster_threads=$(( cores - tile_flow_threads - 1 ))
+tile_threads=$(( cores - 5 ))
+[ $cluster_threads -ge 1 ] && [ $tile_threads -ge 1 ] || { echo "SIGNOFF_THREADS=$cores leaves no core for a sign-off run"; exit 1; }
 # the tile's levels check looks for the cluster's run in its default folder
 cluster_out=$(realpath -m -s ${SIGNOFF_CLUSTER_OUT:-$build/signoff/plover_cluster})
 tile_out=$(realpath -m -s ${SIGNOFF_TILE_OUT:-$build/signoff/plover_tile})
@@ -49,7 +56,8 @@ step() {
 signoff_step() {
   local name=$1
   local out=$2
-  shift 2
+  local threads=$3
+  shift 3
   if [ $dry_run -eq 1 ]; then
     echo "$name: signoff run $* -j $threads --out $out"
     return 0
@@ -76,7 +84,7 @@ if [ $dry_run -eq 0 ]; then
 fi
 echo "cluster final: $cluster_final"
 echo "tile final: $tile_final"
-echo "sign-off threads: $threads"
+echo "cores: $cores, cluster sign-off run: $cluster_threads, tile sign-off run: $tile_threads"
 
 cluster_stages=(cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-finish)
 case $(basename $cluster_final) in
@@ -94,26 +102,42 @@ case $(basename $tile_final) in
   eco_clock) tile_stages+=(tile-eco tile-eco-clock) ;;
 esac
 tile_stages+=(tile-views tile-bumps)
-cluster_checks=(cluster-scan-shift cluster-vt cluster-check cluster-bist)
-tile_checks=(tile-scan-shift xcheck-netlist tile-vt tile-check)
+cluster_checks=(cluster-scan-shift cluster-vt cluster-check cluster-bist cluster-reports)
+tile_checks=(tile-reports tile-scan-shift xcheck-netlist tile-vt tile-check tile-lef-check integration-tables-check)
 every_step=("${cluster_stages[@]}" "${tile_stages[@]}" signoff-cluster "${cluster_checks[@]}" signoff-tile \
   "${tile_checks[@]}" flat-timing tile-bist)
 
 cluster_group() {
-  signoff_step signoff-cluster $cluster_out signoff/plover_cluster.toml -D variant=$(basename $cluster_final)
+  signoff_step signoff-cluster $cluster_out $cluster_threads signoff/plover_cluster.toml \
+    -D variant=$(basename $cluster_final)
   step cluster-scan-shift "${make_final[@]}" cluster-scan-shift
   step cluster-vt "${make_final[@]}" cluster-vt
   step cluster-check "${make_final[@]}" cluster-check
   # the sign-off run writes the netlist that the bench reads
   [ -f $cluster_out/layout/final.v ] || [ $dry_run -eq 1 ] || return 1
   step cluster-bist env BIST_CLUSTER_NETLIST=$cluster_out/layout/final.v "${make_final[@]}" cluster-bist
+  step cluster-reports "${make_final[@]}" cluster-reports
 }
 
+# the stage reports' four modes one thread each, beside the scan shift's one
 tile_checks_group() {
-  step tile-scan-shift "${make_final[@]}" tile-scan-shift
+  local shift_pid=
+  if [ $dry_run -eq 1 ]; then
+    step tile-scan-shift "${make_final[@]}" tile-scan-shift
+  else
+    step tile-scan-shift "${make_final[@]}" tile-scan-shift > $logs/tile_scan_shift.out 2>&1 &
+    shift_pid=$!
+  fi
+  step tile-reports "${make_final[@]}" tile-reports TILE_REPORT_THREADS=1
   step xcheck-netlist "${make_final[@]}" xcheck-netlist "XCHECK_NETLIST=$tile_final/6_final.v $cluster_final/6_final.v"
   step tile-vt "${make_final[@]}" tile-vt
   step tile-check "${make_final[@]}" tile-check
+  step tile-lef-check "${make_final[@]}" tile-lef-check tile-lef-selftest
+  step integration-tables-check "${make_final[@]}" integration-tables-check
+  if [ -n "$shift_pid" ]; then
+    wait $shift_pid
+    cat $logs/tile_scan_shift.out
+  fi
 }
 
 if chain "${cluster_stages[@]}"; then
@@ -121,10 +145,10 @@ if chain "${cluster_stages[@]}"; then
     cluster_group
     chain "${tile_stages[@]}"
     tile_checks_group
-    signoff_step signoff-tile $tile_out signoff/plover_tile.toml -D variant=$(basename $tile_final)
+    signoff_step signoff-tile $tile_out $tile_threads signoff/plover_tile.toml -D variant=$(basename $tile_final)
     step flat-timing "${make_final[@]}" flat-timing FLAT_CLUSTER_OUT=$cluster_out FLAT_TILE_OUT=$tile_out
     step tile-bist env BIST_CLUSTER_NETLIST=$cluster_out/layout/final.v BIST_TILE_NETLIST=$tile_out/layout/final.v \
-      "${make_final[@]}" tile-bist
+      BIST_JOBS=4 "${make_final[@]}" tile-bist
     exit 0
   fi
   cluster_group > $logs/cluster_group.out 2>&1 &
@@ -136,13 +160,13 @@ if chain "${cluster_stages[@]}"; then
   if [ $tile_built -eq 0 ]; then
     tile_checks_group > $logs/tile_checks.out 2>&1 &
     checks_pid=$!
-    if signoff_step signoff-tile $tile_out signoff/plover_tile.toml -D variant=$(basename $tile_final) ||
+    if signoff_step signoff-tile $tile_out $tile_threads signoff/plover_tile.toml -D variant=$(basename $tile_final) ||
       [ -f $tile_out/layout/final.v ]; then
       step flat-timing "${make_final[@]}" flat-timing FLAT_CLUSTER_OUT=$cluster_out FLAT_TILE_OUT=$tile_out \
         > $logs/flat.out 2>&1 &
       flat_pid=$!
       step tile-bist env BIST_CLUSTER_NETLIST=$cluster_out/layout/final.v BIST_TILE_NETLIST=$tile_out/layout/final.v \
-        "${make_final[@]}" tile-bist
+        BIST_JOBS=4 "${make_final[@]}" tile-bist
       wait $flat_pid
       cat $logs/flat.out
     fi
