@@ -109,6 +109,12 @@ $(CLUSTER_WORK)/results/asap7/plover_cluster/%/6_final.gds: $(CLUSTER_WORK)/resu
 $(CLUSTER_REPORTS)/%_func.rpt: $(CLUSTER_BASE)/%.odb flow/plover_cluster/report_stage.tcl
 	$(CLUSTER_REPORT) REPORT_STAGE=$* REPORT_MODE=func RUN_LOG_NAME_STEM=$*_report_func
 
+# An ECO round reroutes a few thousand nets at most, but the detailed router still visits the whole block, and that
+# holds most of the round's time. Its database does not depend on the thread count (round 2 gave the same database,
+# netlist and parasitics at 6 and 9 threads), so the rounds of both levels take the cores that are free while they
+# run, since nothing else does then.
+ECO_THREADS = 14
+
 # slew and hold ECO on the routed database, as the flow variant eco: only new and resized cells move and only their nets
 # are routed again; its final report and gds then follow as for the base
 CLUSTER_ECO = $(CLUSTER_WORK)/results/asap7/plover_cluster/eco
@@ -121,7 +127,7 @@ cluster-eco: $(CLUSTER_ECO)/6_final.odb
 $(CLUSTER_ECO)/5_route.odb: $(CLUSTER_BASE)/6_final.odb flow/lib/eco.tcl
 	mkdir -p $(CLUSTER_ECO) $(CLUSTER_ECO_REPORTS) $(CLUSTER_WORK)/logs/asap7/plover_cluster/eco
 	cp $(CLUSTER_BASE)/scan_chains.txt $(CLUSTER_ECO)/scan_chains.txt
-	$(CLUSTER_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE_DB=$(CLUSTER_BASE)/5_route.odb ECO_SOURCE_SPEF=$(CLUSTER_BASE)/6_final.spef \
 	  ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) ECO_SDC=$(CURDIR)/constraints/plover_cluster.func.sdc \
 	  ECO_ROUTE_SETTINGS=$(CURDIR)/flow/plover_cluster/global_route.tcl
@@ -145,7 +151,7 @@ cluster-eco2: $(CLUSTER_ECO2)/6_final.odb
 $(CLUSTER_ECO2)/5_route.odb: $(CLUSTER_ECO)/6_final.odb flow/lib/eco.tcl
 	mkdir -p $(CLUSTER_ECO2) $(CLUSTER_ECO2_REPORTS) $(CLUSTER_WORK)/logs/asap7/plover_cluster/eco2
 	cp $(CLUSTER_ECO)/scan_chains.txt $(CLUSTER_ECO2)/scan_chains.txt
-	$(CLUSTER_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco2 NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE_DB=$(CLUSTER_ECO)/5_route.odb ECO_SOURCE_SPEF=$(CLUSTER_ECO)/6_final.spef \
 	  ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(CLUSTER_ECO2_SETUP_MARGIN) \
 	  ECO_SDC=$(CURDIR)/constraints/plover_cluster.func.sdc ECO_ROUTE_SETTINGS=$(CURDIR)/flow/plover_cluster/global_route.tcl
@@ -169,7 +175,7 @@ cluster-eco3: $(CLUSTER_ECO3)/6_final.odb
 $(CLUSTER_ECO3)/5_route.odb: $(CLUSTER_ECO2)/6_final.odb flow/lib/eco.tcl
 	mkdir -p $(CLUSTER_ECO3) $(CLUSTER_ECO3_REPORTS) $(CLUSTER_WORK)/logs/asap7/plover_cluster/eco3
 	cp $(CLUSTER_ECO2)/scan_chains.txt $(CLUSTER_ECO3)/scan_chains.txt
-	$(CLUSTER_ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco3 NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE_DB=$(CLUSTER_ECO2)/5_route.odb ECO_SOURCE_SPEF=$(CLUSTER_ECO2)/6_final.spef \
 	  ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(CLUSTER_ECO3_SETUP_MARGIN) \
 	  ECO_NEIGHBOUR_PINS=$(ECO_NEIGHBOUR_PINS) \
@@ -192,7 +198,7 @@ cluster-eco4: $(CLUSTER_ECO4_REPORTS)/6_final_func.rpt
 $(CLUSTER_ECO4)/5_route.odb: $(CLUSTER_ECO3)/6_final.odb flow/lib/eco.tcl
 	mkdir -p $(CLUSTER_ECO4) $(CLUSTER_ECO4_REPORTS) $(CLUSTER_WORK)/logs/asap7/plover_cluster/eco4
 	cp $(CLUSTER_ECO3)/scan_chains.txt $(CLUSTER_ECO4)/scan_chains.txt
-	$(CLUSTER_ORFS) FLOW_VARIANT=eco4 run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco4 NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE_DB=$(CLUSTER_ECO3)/5_route.odb ECO_SOURCE_SPEF=$(CLUSTER_ECO3)/6_final.spef \
 	  ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(CLUSTER_ECO3_SETUP_MARGIN) ECO_SLEW_MARGIN=10 \
 	  ECO_NEIGHBOUR_PINS=$(ECO_NEIGHBOUR_PINS) \
@@ -216,7 +222,7 @@ cluster-eco5: $(CLUSTER_ECO5_REPORTS)/6_final_func.rpt
 $(CLUSTER_ECO5)/5_route.odb: $(CLUSTER_ECO3)/6_final.odb flow/lib/eco.tcl
 	mkdir -p $(CLUSTER_ECO5) $(CLUSTER_ECO5_REPORTS) $(CLUSTER_WORK)/logs/asap7/plover_cluster/eco5
 	cp $(CLUSTER_ECO3)/scan_chains.txt $(CLUSTER_ECO5)/scan_chains.txt
-	$(CLUSTER_ORFS) FLOW_VARIANT=eco5 run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco5 NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE_DB=$(CLUSTER_ECO3)/5_route.odb ECO_SOURCE_SPEF=$(CLUSTER_ECO3)/6_final.spef \
 	  ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(CLUSTER_ECO3_SETUP_MARGIN) ECO_SLEW_CORNERS=fast \
 	  ECO_NEIGHBOUR_PINS=$(ECO_NEIGHBOUR_PINS) \
@@ -240,7 +246,7 @@ cluster-eco6: $(CLUSTER_ECO6)/6_final.odb $(CLUSTER_ECO6)/6_final.gds
 $(CLUSTER_ECO6)/5_route.odb: $(CLUSTER_ECO3)/6_final.odb flow/lib/eco.tcl
 	mkdir -p $(CLUSTER_ECO6) $(CLUSTER_ECO6_REPORTS) $(CLUSTER_WORK)/logs/asap7/plover_cluster/eco6
 	cp $(CLUSTER_ECO3)/scan_chains.txt $(CLUSTER_ECO6)/scan_chains.txt
-	$(CLUSTER_ORFS) FLOW_VARIANT=eco6 run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco6 NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE_DB=$(CLUSTER_ECO3)/5_route.odb ECO_SOURCE_SPEF=$(CLUSTER_ECO3)/6_final.spef \
 	  ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(CLUSTER_ECO3_SETUP_MARGIN) ECO_SLEW_SPLIT_CORNERS=fast \
 	  ECO_NEIGHBOUR_PINS=$(ECO_NEIGHBOUR_PINS) \
@@ -254,19 +260,28 @@ $(CLUSTER_ECO6_REPORTS)/6_final_func.rpt: $(CLUSTER_ECO6)/6_final.odb flow/plove
 
 # Round 4 repaired the slew but its reroute took setup to -9.9 ps on 5 endpoints, and round 5's larger driver
 # rerouted the net into 21 pins over the limit (s9). Round 6 meets the slew limit with setup and hold kept (c17), so
-# the final layout is round 6's. One corner a session, since several loaded give every view the slow clock-to-output.
+# the final layout is round 6's. One corner a session, since several loaded give every view the slow clock-to-output,
+# the sessions side by side.
 CLUSTER_FINAL = $(CLUSTER_ECO6)
 CLUSTER_MODES = func shift capture mbist
 $(CLUSTER_VIEWS)/plover_cluster.lef: $(CLUSTER_FINAL)/6_final.odb $(CLUSTER_FINAL)/6_final.gds flow/plover_cluster/views.tcl
 	mkdir -p $(CLUSTER_VIEWS)
+	pids=""; \
 	for corner in slow typical fast; do \
 	  $(CLUSTER_ORFS) FLOW_VARIANT=$(notdir $(CLUSTER_FINAL)) run RUN_SCRIPT=$(CURDIR)/flow/plover_cluster/views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(CLUSTER_VIEWS) || { rm -f $@; exit 1; }; \
-	done
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(CLUSTER_VIEWS) > /dev/null 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
 	for mode in $(CLUSTER_MODES); do \
 	  $(CLUSTER_ORFS) FLOW_VARIANT=$(notdir $(CLUSTER_FINAL)) run RUN_SCRIPT=$(CURDIR)/flow/plover_cluster/views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$mode VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(CLUSTER_VIEWS) || { rm -f $@; exit 1; }; \
-	done
+	    RUN_LOG_NAME_STEM=views_$$mode VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(CLUSTER_VIEWS) > /dev/null 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then \
+	  rm -f $@; echo "FAIL: a views session of $(notdir $(CLUSTER_FINAL)), see its views_*.log"; exit 1; \
+	fi
 	cp $(CLUSTER_FINAL)/6_final.v $(CLUSTER_VIEWS)/plover_cluster.v
 	cp $(CLUSTER_FINAL)/6_final.spef $(CLUSTER_VIEWS)/plover_cluster.spef
 	cp $(CLUSTER_FINAL)/6_final.gds $(CLUSTER_VIEWS)/plover_cluster.gds
@@ -430,7 +445,7 @@ TILE_ECO_TEST_HOLD_MARGIN = 10
 $(TILE_ECO_TEST)/5_route.odb: $(TILE_RESULTS)/6_final.odb flow/lib/eco.tcl
 	mkdir -p $(TILE_ECO_TEST) $(TILE_ECO_TEST_REPORTS) $(TILE_WORK)/logs/asap7/plover_tile/eco_test
 	cp $(TILE_RESULTS)/scan_chains.txt $(TILE_ECO_TEST)/scan_chains.txt
-	$(TILE_ORFS) FLOW_VARIANT=eco_test run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(TILE_ORFS) FLOW_VARIANT=eco_test NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE_DB=$(TILE_RESULTS)/5_route.odb ECO_SOURCE_SPEF=$(TILE_RESULTS)/6_final.spef \
 	  ECO_HOLD_MARGIN=$(TILE_ECO_TEST_HOLD_MARGIN) ECO_NEIGHBOUR_PINS=$(ECO_NEIGHBOUR_PINS) ECO_PLACEMENT_ESTIMATES=1 \
 	  ECO_SDC=$(CURDIR)/constraints/plover_tile.capture.sdc ECO_SDC_AFTER_PARASITICS=1 \
@@ -449,7 +464,7 @@ TILE_ECO_SHIFT_HOLD_MARGIN = 12
 $(TILE_ECO_SHIFT)/5_route.odb: $(TILE_ECO_TEST)/6_final.odb flow/lib/eco.tcl flow/lib/net_names.tcl
 	mkdir -p $(TILE_ECO_SHIFT) $(TILE_ECO_SHIFT_REPORTS) $(TILE_WORK)/logs/asap7/plover_tile/eco_shift
 	cp $(TILE_RESULTS)/scan_chains.txt $(TILE_ECO_SHIFT)/scan_chains.txt
-	$(TILE_ORFS) FLOW_VARIANT=eco_shift run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(TILE_ORFS) FLOW_VARIANT=eco_shift NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE_DB=$(TILE_ECO_TEST)/5_route.odb ECO_SOURCE_SPEF=$(TILE_ECO_TEST)/6_final.spef \
 	  ECO_HOLD_MARGIN=$(TILE_ECO_SHIFT_HOLD_MARGIN) ECO_NEIGHBOUR_PINS=$(ECO_NEIGHBOUR_PINS) ECO_PLACEMENT_ESTIMATES=1 \
 	  ECO_SDC=$(CURDIR)/constraints/plover_tile.shift.sdc ECO_SDC_AFTER_PARASITICS=1 ECO_FILLERS_FIRST=1 \
@@ -474,7 +489,7 @@ tile-eco: $(TILE_ECO)/6_final.odb
 $(TILE_ECO)/5_route.odb: $(TILE_ECO_SHIFT)/6_final.odb flow/lib/eco.tcl flow/lib/net_names.tcl
 	mkdir -p $(TILE_ECO) $(TILE_ECO_REPORTS) $(TILE_WORK)/logs/asap7/plover_tile/eco
 	cp $(TILE_RESULTS)/scan_chains.txt $(TILE_ECO)/scan_chains.txt
-	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(TILE_ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE_DB=$(TILE_ECO_SHIFT)/5_route.odb ECO_SOURCE_SPEF=$(TILE_ECO_SHIFT)/6_final.spef \
 	  ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) ECO_NEIGHBOUR_PINS=$(ECO_NEIGHBOUR_PINS) \
 	  ECO_SLEW_CORNERS="slow fast" ECO_SLEW_SPLIT_CORNERS="slow fast" ECO_PLACEMENT_ESTIMATES=1 \
@@ -501,7 +516,7 @@ tile-eco-clock: $(TILE_ECO_CLOCK)/6_final.odb $(TILE_ECO_CLOCK)/6_final.gds
 $(TILE_ECO_CLOCK)/5_route.odb: $(TILE_ECO)/6_final.odb flow/plover_tile/eco_clock.tcl
 	mkdir -p $(TILE_ECO_CLOCK) $(TILE_ECO_CLOCK_REPORTS) $(TILE_WORK)/logs/asap7/plover_tile/eco_clock
 	cp $(TILE_RESULTS)/scan_chains.txt $(TILE_ECO_CLOCK)/scan_chains.txt
-	$(TILE_ORFS) FLOW_VARIANT=eco_clock run RUN_SCRIPT=$(CURDIR)/flow/plover_tile/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(TILE_ORFS) FLOW_VARIANT=eco_clock NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/plover_tile/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE_DB=$(TILE_ECO)/5_route.odb ECO_SOURCE_SPEF=$(TILE_ECO)/6_final.spef ECO_CLOCK_SLEW=$(TILE_ECO_CLOCK_SLEW) \
 	  ECO_SDC=$(CURDIR)/constraints/plover_tile.func.sdc ECO_ROUTE_SETTINGS=$(CURDIR)/flow/plover_tile/global_route.tcl
 
@@ -511,19 +526,27 @@ $(TILE_ECO_CLOCK)/6_final.odb: $(TILE_ECO_CLOCK)/5_route.odb
 $(TILE_ECO_CLOCK_REPORTS)/6_final_func.rpt: $(TILE_ECO_CLOCK)/6_final.odb flow/plover_tile/report_stage.tcl
 	$(call tile_mode_reports,eco_clock,6_final)
 
-# one corner a session, since several loaded give every view the slow clock-to-output; TILE_FINAL names the results
-# folder of the flow variant that the views come from
+# one corner a session, since several loaded give every view the slow clock-to-output, the sessions side by side;
+# TILE_FINAL names the results folder of the flow variant that the views come from
 TILE_FINAL = $(TILE_ECO_CLOCK)
 $(TILE_VIEWS)/plover_tile.lef: $(TILE_FINAL)/6_final.odb $(TILE_FINAL)/6_final.gds flow/plover_tile/views.tcl
 	mkdir -p $(TILE_VIEWS)
+	pids=""; \
 	for corner in slow typical fast; do \
 	  $(TILE_ORFS) FLOW_VARIANT=$(notdir $(TILE_FINAL)) run RUN_SCRIPT=$(CURDIR)/flow/plover_tile/views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) || { rm -f $@; exit 1; }; \
-	done
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) > /dev/null 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
 	for mode in $(TILE_MODES); do \
 	  $(TILE_ORFS) FLOW_VARIANT=$(notdir $(TILE_FINAL)) run RUN_SCRIPT=$(CURDIR)/flow/plover_tile/views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$mode VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(TILE_VIEWS) || { rm -f $@; exit 1; }; \
-	done
+	    RUN_LOG_NAME_STEM=views_$$mode VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(TILE_VIEWS) > /dev/null 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then \
+	  rm -f $@; echo "FAIL: a views session of $(notdir $(TILE_FINAL)), see its views_*.log"; exit 1; \
+	fi
 	cp $(TILE_FINAL)/6_final.v $(TILE_VIEWS)/plover_tile.v
 	cp $(TILE_FINAL)/6_final.spef $(TILE_VIEWS)/plover_tile.spef
 	cp $(TILE_FINAL)/6_final.gds $(TILE_VIEWS)/plover_tile.gds
