@@ -133,7 +133,7 @@ tile_checks_group() {
   step tile-vt "${make_final[@]}" tile-vt
   step tile-check "${make_final[@]}" tile-check
   step tile-lef-check "${make_final[@]}" tile-lef-check tile-lef-selftest
-  step integration-tables-check "${make_final[@]}" integration-tables-check
+  step integration-tables-check "${make_final[@]}" integration-tables-check integration-tables-selftest
   if [ -n "$shift_pid" ]; then
     wait $shift_pid
     cat $logs/tile_scan_shift.out
@@ -180,14 +180,14 @@ fi
 echo
 failed=0
 not_passed=0
-printf '%-20s %-8s %8s  %s\n' step verdict seconds log
+printf '%-26s %-8s %8s  %s\n' step verdict seconds log
 for name in "${every_step[@]}"; do
   verdict=NOT-RUN
   seconds=0
   [ -f $logs/$name.result ] && read verdict seconds < $logs/$name.result
   log=$logs/$name.log
   [ -f $log ] || log=-
-  printf '%-20s %-8s %8s  %s\n' $name $verdict $seconds $log
+  printf '%-26s %-8s %8s  %s\n' $name $verdict $seconds $log
   if [ "$verdict" != PASS ]; then
     failed=1
     not_passed=$((not_passed + 1))
