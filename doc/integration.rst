@@ -1,87 +1,49 @@
 Plover-ECU integration
 ======================
 
-The tile (``plover_tile``) is one hard macro of 356.4 x 399.6 um in ASAP7.
-Four hardened clusters (``plover_cluster``) and the spine between them are
-inside it, and the chip sees only the tile's ports, its supply bumps and its
-views. This manual gives what the chip needs to place, supply, clock, test
-and time the tile. The ports and registers themselves are defined in the
-interface manual, and the reasons behind the plan in the specification.
+The tile (``plover_tile``) is one hard macro in ASAP7. Four hardened
+clusters (``plover_cluster``) and the spine between them are inside it, and
+the chip sees only the tile's ports, its supply bumps and its views. This
+manual gives what the chip needs to place, supply, clock, test and time the
+tile. The ports and registers themselves are defined in the interface
+manual, and the reasons behind the plan in the specification.
 
-Positions are in um from the tile's lower left corner. Figures from a layout
-or a sign-off run name the run, as listed in the table of runs (runs t5b and
-t5s for the tile, s2 for the cluster).
+The manual describes the layouts of release 1.0: the tile's layout t16 with
+its clock ECO (flow variant ``eco_clock``) and the cluster's sixth ECO round
+(flow variant ``eco6``). Their sign-off runs are t16s and s11, and the clean
+rebuild of the release gave the same figures in runs t16c and s14. Figures
+from a layout or a sign-off run name the run, as listed in the table of
+runs. The layout tables are written by ``make integration-tables`` from the
+release databases and included here. Positions are in um from the tile's lower left corner.
 
 Outline
 -------
 
-.. list-table::
-   :header-rows: 1
+The table gives the die and core of layout t16 (``eco_clock``) and the
+placement of its four clusters and of the weight and neighbor-list SRAMs.
+The outline follows the abstract of the cluster's round 6, so a change of
+the cluster's size moves every figure in it. The chip must keep its own
+cells out of the outline and route over it only in the reserved M7 bands.
 
-   * - item
-     - value
-   * - die
-     - 0, 0 to 356.4, 399.6
-   * - core
-     - 1.08 in from every edge
-   * - clusters 0 to 3
-     - NW, NE, SW and SE, each 157.086 x 151.2, placed N, FN, FS and S
-   * - west I/O column
-     - x 0 to 31.104, with the neighbor-list SRAM
-   * - spine
-     - y 152.28 to 247.32, with the weight SRAMs at its centre
-   * - channel between the clusters
-     - x 188.19 to 198.186 (9.996 um)
-
-The values are those of layouts t5b and t6, which share the outline. The outline follows the cluster abstract,
-so a change of the cluster's size moves every figure in this table.
+.. include:: layout_tables.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
 
 Pins
 ----
 
-All signal pins are on the west and south edges.
+All signal pins are on the west and south edges. The table gives them by
+edge, with their layers and positions in layout t16 (``eco_clock``). The
+streams, the neighbor link, ``clk`` and ``rst_n`` are on the west edge level
+with the spine. On the south edge the ring, ``scan_clk`` and the chains of
+clusters 0 and 2 and chains 32 to 39 stand at the foot of the west column,
+and ``test_mode``, ``scan_en`` and the chains of clusters 1 and 3 at the foot
+of the channel. The chip must reach each pin on its own layer at these
+positions.
 
-.. list-table:: Pins of the placed trial t8 (flow variant west)
-   :header-rows: 1
-   :widths: 10 8 42 40
-
-   * - edge
-     - layer
-     - ports
-     - position
-   * - west
-     - M6
-     - ``clk``, ``rst_n``, ``in_axis_*``, ``out_axis_*``, ``nbr_*`` (312
-       pins)
-     - level with the spine
-   * - south
-     - M5
-     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
-       ``scan_clk``
-     - x 21.744 to 29.040, at the foot of the west column
-   * - south
-     - M3, M5
-     - ``scan_in`` and ``scan_out`` of chains 0 to 7 and 16 to 23 (clusters
-       0 and 2)
-     - x 21.840 to 25.584, at the foot of the west column
-   * - south
-     - M3, M5
-     - ``scan_in`` and ``scan_out`` of chains 32 to 39
-     - x 2.124 to 2.628 and 22.320 to 22.992, at the foot of the west column
-   * - south
-     - M3
-     - ``test_mode``, ``scan_en``
-     - x 188.748 and 188.820, at the foot of the channel
-   * - south
-     - M3
-     - ``scan_in`` and ``scan_out`` of chains 8 to 15 and 24 to 31 (clusters
-       1 and 3)
-     - x 195.444 to 197.676, at the foot of the channel
-
-The ring and ``scan_clk`` moved from the channel to the west column after
-run t7, where a net from the channel to the ring node had to go round by the
-die's south edge. Positions are those of the placed trial t8; the routed
-layout of that floorplan has not been built.
+.. include:: layout_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
 
 No tile wire crosses a cluster. Each chain pin through a cluster has a
 buffer beside it and a repeater where the channel or the column meets the
@@ -236,17 +198,19 @@ Supply
 The tile has one supply, VDD and VSS at 0.7 V nominal, and takes it only
 from bumps over its area. The chip provides the bumps and nothing else. The
 grid from M1 to M9 is the tile's own, and its M9 straps are the tile's supply
-pins.
+pins. The table gives the VDD and VSS pins of the LEF abstract of layout t16
+(``eco_clock``).
 
-The figures below are those of the current flow scripts for the tile's grid
-(its power grid and bump steps), with the setting that holds each where there
-is one. The final layout t16 was built with this grid, and its sign-off run
-t16s reads 1.59% of drop on VDD and 1.56% on VSS at the workload's power,
-with no DRC marker. Layout t14 read the same. Layouts t6, t7 and t12 had the same grid with M7 straps
-of 0.70 um, over the deck's 0.64 um maximum (rule M7.W.2), and read 1.58%,
-1.76% and 1.58% on VDD. Layout t5b was
-built with an earlier grid of one 1.6 um M9 strap under each bump column and
-1.6 um M8 pairs every 25 um, and read 8.71% and 7.01%.
+.. include:: layout_tables.rst
+   :start-after: .. begin supply
+   :end-before: .. end supply
+
+The grid and bumps of layout t16 are those of the flow's power grid and bump
+steps, given below with the setting that holds each where there is one. Its
+sign-off run t16s reads 1.586% of drop on VDD and 1.561% on VSS at the
+workload's power, against the tile's 1.8% share of the specification's limit,
+and t16c reads the same. The derivation of the grid and its trials on earlier
+layouts are in the record "Power grid trials".
 
 .. list-table:: Tile grid and bumps
    :header-rows: 1
@@ -296,43 +260,59 @@ its bumps and route nothing of its own on M8 or M9 over the tile.
 Landings on the clusters
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each cluster's grid ends in horizontal M6 straps (0.288 um, a VDD and VSS
-pair every 5.4 um), which are its supply pins. The tile's M7 pairs land on
-them through V6 arrays wherever they cross, so every cluster is fed along
-each of its M6 straps at the M7 pairs' positions. The specification's limit
-for the spacing of these landings is 25 um. The cluster's own IR analysis
-assumes landings every 25 um from its west edge, which is the widest spacing
-allowed, and the committed feed points are generated from the routed cluster
-by ``make cluster-landings``.
+Each cluster's grid in round 6 ends in horizontal M6 straps (0.288 um, a
+VDD and VSS pair every 5.4 um), which are its supply pins. The tile's M7
+pairs land on them through V6 arrays wherever they cross, so every cluster
+is fed along each of its M6 straps at the M7 pairs' positions. The
+specification's limit for the spacing of these landings is 25 um. The
+cluster's own IR analysis assumes landings every 25 um from its west edge,
+which is the widest spacing allowed, and the committed feed points are
+generated from the routed cluster by ``make cluster-landings``.
 
 Reserved M7 bands
 -----------------
 
 The chip reserves a third of the M7 tracks over the tile for its own
-north-south buses. The tile's core width is divided into 15 band periods
-(``TILE_M7_BANDS``), and the last third of each period is blocked on M7 in
-the tile's layout. The tile's M7 straps and signal wires stay in the other
-two thirds.
+north-south buses. The band period is the core width over
+``TILE_M7_BANDS`` (15), and one third of each period is blocked on M7 in the
+tile's layout over the full core height. The bands are shifted so that both
+clusters' centre columns, where the tile's M7 supply pairs stand, lie in the
+middle of a free stretch. The tile's M7 straps and signal wires stay out of
+the bands. The table gives the bands of layout t16 (``eco_clock``). The chip
+must run its buses over the tile only in these bands.
+
+.. include:: layout_tables.rst
+   :start-after: .. begin bands
+   :end-before: .. end bands
+
+The tile's LEF abstract contains the outline, the signal pins, the VDD and
+VSS pins and the obstructions, so a router reads the bands from the
+abstract itself. As ``make tile-lef-check`` reads it from the views of
+layout t16 (``eco_clock``), it holds:
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - value (layout t5b)
-   * - band period
-     - 23.616 um (the core width of 354.24 um over 15)
-   * - reserved band
-     - 7.872 um wide, full core height (y 1.08 to 398.52)
-   * - first band
-     - x 16.824 to 24.696, then every 23.616 um up to x 347.448 to 355.32
+   * - layers
+     - obstruction
+   * - M1 to M6, M8, M9 and the threshold implant layers
+     - one rectangle each, 0, 0 to 355.706, 398.543
+   * - M7
+     - 17 rectangles over the full die height, which leave the 16 pieces
+       of the reserved bands in the table above open
 
-The current flow scripts shift the bands so that both clusters' centre
-columns fall in the middle of a free stretch, so the band positions of the
-next layout will differ from those above while the period and width stay.
+On the other layers the obstruction is the extent of the tile's own shapes
+on that layer, which ends 0.694 um short of the east edge and 1.057 um
+short of the north edge, so those strips are open. The
+supply pins are the M9 straps, 59 shapes of VDD and 58 of VSS, under the
+M9 obstruction. They are fed from the bumps and must not be reached by
+wires. The 431 signal pins are 312 on the west edge and 119 on the south
+edge.
 
-The tile's LEF abstract is written with every layer from M1 to M9 obstructed
-over the whole outline, so it does not show the free bands. Until the
-abstract carries them, the chip must take the bands from this section.
+``make tile-lef-check`` checks the written LEF. It fails when an M7
+obstruction covers any part of a reserved band, when VDD or VSS is missing,
+or when a signal pin lies off the west and south edges. ``make signoff`` runs
+it among the tile's own checks.
 
 Scan
 ----
@@ -342,36 +322,15 @@ synchronizer. The chains are stitched by location after placement, one
 clock domain each, and the cluster's chains pass through its ``scan_in`` and
 ``scan_out`` pins.
 
-.. list-table:: Chains of layout t5b
-   :header-rows: 1
+.. include:: layout_tables.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
 
-   * - chains
-     - domain
-     - flops
-     - ``scan_out``
-   * - 8k to 8k + 6, in cluster k
-     - core
-     - 775 each
-     - inverted
-   * - 8k + 7, in cluster k
-     - core
-     - 774
-     - true
-   * - 32 to 34
-     - core, spine
-     - 571 each
-     - inverted
-   * - 35 to 38
-     - core, spine
-     - 570 each
-     - true
-   * - 39
-     - ring
-     - 270
-     - true
-
-The tile has 29,059 scan flops in 40 chains, which ``make tile-scan-shift``
-traced and shifted on the final netlist of layout t5b.
+The table gives the chains of layout t16 (``eco_clock``), the clusters'
+chains being those of round 6, with the domain, length and ``scan_out``
+polarity of each. ``make tile-scan-shift`` traced and shifted every chain of
+this netlist with no error, on the netlist of sign-off run t16s and again in
+the release rebuild (t16c).
 
 Every scan flop has only an inverted output, so the data inverts at each
 flop. A bit applied at ``scan_in`` before rising edge k of ``scan_clk``
@@ -434,18 +393,20 @@ manual.
      - ``BIST_FAIL_SPINE``
      - bit 0 weight SRAM 0, bit 1 weight SRAM 1, bit 2 neighbor-list SRAM
 
-The selected engines run together. A 256-word SRAM takes about 2,600 ``clk``
-cycles and the neighbor-list SRAM about 20,500, so a run of all 19 ends in
-about 20 us at 943 ps. ``BIST_START`` is refused (``REFUSED`` in ``STATUS``)
-while a layer runs, a loader is armed, a BIST runs or the streamer holds
-unsent results, and when ``BIST_SELECT`` is 0. ``in_axis_tready`` and
-``nbr_ready`` are low while BIST runs. BIST leaves the tested memories at
-zero and clears their complete flags, so features, weights or the neighbor
-list must be loaded again before the next layer.
+The selected engines run together, so the 2048-word neighbor-list SRAM sets
+the length of a run of all 19. The cluster's four bank SRAMs were done 2,562
+``clk`` cycles after the start (s14), and the tile's 19 SRAMs within 20,615
+cycles (t16c), which is about 19.4 us at 943 ps. ``BIST_START`` is refused
+(``REFUSED`` in ``STATUS``) while a layer runs, a loader is armed, a BIST
+runs or the streamer holds unsent results, and when ``BIST_SELECT`` is 0.
+``in_axis_tready`` and ``nbr_ready`` are low while BIST runs. BIST leaves
+the tested memories at zero and clears their complete flags, so features,
+weights or the neighbor list must be loaded again before the next layer.
 
 The record "BIST on the final netlists" gives the results of this sequence
-on the final netlists of runs s2 and t5s, clean and with a stuck bit in one
-SRAM model.
+on the netlists of the release rebuild (s14 and t16c), clean and with a
+stuck bit in one SRAM model. Every SRAM passes in the clean runs, and each
+stuck run flags the SRAM with the stuck bit and no other.
 
 Views
 -----
@@ -454,9 +415,10 @@ Views
 databases, into ``build/flow/plover_tile/views/`` and
 ``build/flow/plover_cluster/views/``. ``TILE_FINAL`` and ``CLUSTER_FINAL``
 name the results folder of the flow variant that the views come from. By
-default these are the cluster's sixth ECO round (``eco6``) and the tile's
-clock ECO after its routed ECO rounds (``eco_clock``). ``make tile-views`` and ``make cluster-views`` make
-one level's views. Every timing view is written in an OpenROAD session of
+default these are the release layouts, the cluster's sixth ECO round
+(``eco6``) and the tile's clock ECO after its routed ECO rounds
+(``eco_clock``). ``make tile-views`` and ``make cluster-views`` make one
+level's views. Every timing view is written in an OpenROAD session of
 its own with a single corner loaded.
 
 .. list-table::
@@ -471,7 +433,8 @@ its own with a single corner loaded.
      - the final GDS, with the clusters' GDS merged in
    * - abstract
      - ``plover_tile.lef``
-     - outline, pins and supply pins, every layer obstructed
+     - outline, signal and supply pins, and obstructions open on M7 over
+       the reserved bands
    * - timing model
      - ``plover_tile_slow.lib``, ``plover_tile_typical.lib``,
        ``plover_tile_fast.lib``
@@ -491,13 +454,13 @@ its own with a single corner loaded.
        back, so the names and reference pins are the layout's
 
 The cluster's views carry the same set under ``plover_cluster``. Its timing
-models give each input one setup and one hold value, taken at an ideal input
-slew, so they also name a slew limit of 320 ps on every input, the kit cells'
-own, and a capacitance limit of 92.16 fF on every output, the last load of
-their tables. A parent must meet both for the models to hold. The tile is
-built on them, and a chip that times the tile flat needs them too. ``make
-flat-timing`` times the tile flat from both levels' sign-off netlists and
-each cluster copy's parasitics, and shows how.
+models of round 6 give each input one setup and one hold value, taken at an
+ideal input slew, so they also name a slew limit of 320 ps on every input,
+the kit cells' own, and a capacitance limit of 92.16 fF on every output, the
+last load of their tables. A parent must meet both for the models to hold.
+The tile is built on them, and a chip that times the tile flat needs them
+too. ``make flat-timing`` times the tile flat from both levels' sign-off
+netlists and each cluster copy's parasitics, and shows how.
 
 Typical-only SRAM model
 -----------------------
@@ -523,8 +486,8 @@ Release 1.0 is commit 9be0139. Both levels give SIGNOFF PASS in their
 whole sign-off runs, the cluster in run s11 and the tile in run t16s, and
 again in ``make signoff`` on a clean clone of the release commit (runs s14
 and t16c), which rebuilt the same databases and views and passed every own
-check. ``signoff run --release`` passes on both levels of that rebuild (runs s15
-and t16cr). What stays open is given in the README, section
-"Closed and open".
-``make signoff`` rebuilds both levels, runs both sign-off runs and every own
-check, and ends with a table of their verdicts.
+check. ``signoff run --release`` passes on both levels, first on the
+original build (runs s12 and t16r) and again on the rebuild (runs s15 and
+t16cr). ``make signoff`` rebuilds both levels, runs both sign-off runs and
+every own check, and ends with a table of their verdicts. What stays open is
+given in the README, section "Closed and open".

@@ -1,5 +1,241 @@
+Releases
+========
+
+Release 1.0.1 in preparation
+----------------------------
+
+Release 1.0.1 keeps the layouts of release 1.0 and changes no database,
+netlist, view or limit. It adds the check of the tile's written LEF
+(``make tile-lef-check``) and the integration manual's generated layout
+tables (``make integration-tables``, checked by
+``integration-tables-check``) to ``make signoff``, and it shortens ``make
+signoff`` so that it fits into one working session. Its own clean run, from
+a fresh clone in one invocation, has not been made yet.
+
+Where the time went
+^^^^^^^^^^^^^^^^^^^
+
+Release 1.0's run spent 7 h 2 min in flow steps and 1 h 41 min in sign-off
+runs and checks. Every flow step ran one after another, and so did much
+that no later step reads:
+
+- each stage of the base layouts wrote its timing report on the way, the
+  tile's in four modes one after another (about 100 s a report for the
+  cluster, and two extractions of the tile in each of the route stage's
+  four reports);
+- every intermediate layout (the cluster's base and rounds 1 to 3, the
+  tile's base, ``eco_test``, ``eco_shift`` and ``eco``) ran the flow's own
+  metrics and grid analysis in its finish stage, and most wrote a GDS;
+- the views of each level were written in seven sessions one after another;
+- flat timing ran its eight sessions one after another, and tile BIST its
+  four runs three at a time.
+
+Inside an ECO round the detailed router holds most of the time, because it
+visits the whole block even though the round reroutes only a few thousand
+nets. The log of the cluster's round 2 (the build folder's run below, six
+threads) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the round
+     - seconds
+   * - reading, repair and legalization (``eco.tcl`` up to FLW-0942)
+     - 75
+   * - incremental global route and pin access
+     - 439
+   * - detailed route (DRT-0194 to DRT-0198)
+     - 908
+   * - finish (fill 10 s, extraction and files 58 s)
+     - 68
+
+The same round, run side by side at 9 threads, gave the same
+``5_route.odb``, and its finish the same ``6_final.odb``, netlist, DEF and
+parasitics (apart from the SPEF's date line). The router's database does
+not depend on its thread count here, so the ECO rounds of both levels now
+take 14 threads, the cores that are free while they run.
+
+Changes
+^^^^^^^
+
+- The stage targets (``cluster-cts`` to ``cluster-finish``, ``tile-cts`` to
+  ``tile-finish``, the ECO rounds) name their databases. ``cluster-reports``
+  and ``tile-reports`` write every stage report of the base and of the
+  final layout, the tile's four modes side by side, and ``make signoff``
+  runs them beside the tile flow and beside the tile's sign-off run.
+- An intermediate layout is finished without the flow's metrics and grid
+  analysis and without GDS. GDS is written only for the final layouts,
+  whose views ask for it.
+- The ECO rounds run at 14 threads (commit 91cdb27), the views sessions of
+  each level side by side.
+- ``SIGNOFF_THREADS`` is the number of cores that ``make signoff`` may use
+  (default 15). The cluster's sign-off run gets those left by the tile flow
+  (6), the tile's those left by its checks (10). Flat timing runs its eight
+  sessions at once, tile BIST its four runs at once.
+
+Trial in the build folder
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The machine had been replaced, so the build folder started empty. The
+cluster's stages from synthesis to finish were built with their own make
+targets, then ``make signoff SIGNOFF_THREADS=15`` ran from them in the same
+folder. The Makefile changed during the run: the cluster's rounds 1 to 3
+ran at six threads, and round 6, the views and every later step at the
+Makefile of commit 91cdb27. The step times are therefore those of a mixed
+run, and the clean run of the release will give its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - release 1.0, seconds
+     - trial, seconds
+   * - cluster synthesis to placement (synth, floorplan, place)
+     - 4,778 from synthesis to finish
+     - 97, 55, 351
+   * - cluster tree, global route, detailed route, finish
+     -
+     - 195, 440, 2,273, 75
+   * - cluster rounds 1, 2 and 3 (six threads in the trial)
+     - 2,080, 1,933, 2,069
+     - 1,823, 1,499, 1,284
+   * - cluster round 6 (14 threads in the trial)
+     - 2,291
+     - 983
+   * - cluster views, landings
+     - 300, 2
+     - 61, 1
+   * - tile synthesis, floorplan, placement, tree, global route
+     - 63, 85, 817, 664, 551
+     - 38, 51, 403, 327, 310
+   * - tile detailed route, finish
+     - 1,938, 445
+     - 1,591, 54
+   * - tile ECO (capture, shift and functional rounds), 14 threads
+     - 5,318
+     - 2,812
+   * - tile clock ECO, 14 threads
+     - 1,866
+     - 1,201
+   * - tile views, bumps
+     - 154, 0
+     - 33, 0
+   * - flow steps in all
+     - 25,354 (7 h 2 min)
+     - 15,957 (4 h 26 min)
+   * - cluster sign-off run, beside the tile flow
+     - 1,361 (7 threads)
+     - 1,174 (6 threads)
+   * - tile sign-off run
+     - 2,848 (7 threads)
+     - 1,872 (10 threads)
+   * - tile scan shift, beside the tile's sign-off run
+     - 2,172
+     - 2,037
+   * - flat timing, after the tile's sign-off run
+     - 1,355
+     - 185
+   * - tile BIST, beside flat timing
+     - 1,219
+     - 577
+   * - after the flow steps: the tile's sign-off run, then flat timing and
+       BIST
+     - 4,203 (1 h 10 min; the second invocation took 1 h 41 min, since it
+       also ran the cluster's run and checks first)
+     - 2,449 (41 min)
+
+The tile's placement and tree stages ran beside the cluster's sign-off run
+in both runs. The cluster's stage reports (507 s) and the tile's (323 s)
+ran beside the tile flow and beside the tile's sign-off run, off the path.
+From the start of the cluster's synthesis at 21:25:54 to the end of ``make
+signoff`` at 02:33:16 the trial took 5 h 7 min. In it, rounds 1 to 3 of the
+cluster ran at six threads for 4,606 s. Round 6 took 983 s at 14 threads
+against 2,291 s before, so the clean run, with every round at 14 threads,
+is expected a little shorter, which it has to show.
+
+Every database that release 1.0 recorded was rebuilt byte for byte (md5,
+first 12 digits): the cluster's netlists of rounds 1, 2, 3 and 6
+(0c2d7049a59b, 82d10ca29d6a, a4a65f9bd03b, f079beef5b2c), where round 6
+ran at 14 threads and the others at six; the tile's ``6_final.odb`` of the
+base, ``eco_test``, ``eco_shift``, ``eco`` and ``eco_clock`` (79493493ccdd,
+e31370425ca7, 1c5853dc1064, e8837b402fa0, 81b88e3ad22c), the clock ECO's
+``5_route.odb`` (6736a787ac4b) and the tile's netlist (7c977e7a2697), every
+tile round at 14 threads. Release 1.0 did not record the views by md5, so
+the trial's are given here for the next comparison:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - tile
+     - cluster
+   * - LEF
+     - 35331d4adc9b
+     - f16068d68425
+   * - Liberty, slow, typical, fast
+     - 46d92419a26c, a4f70815be56, ba4d8eee5c07
+     - f27ede02c69e, bf203912c28f, a75a48a3761e
+   * - netlist
+     - 7c977e7a2697
+     - f079beef5b2c
+   * - SDC, func, shift, capture, mbist
+     - b2be05aa3880, 5900f59d68c9, 03e474047a4c, 1c2dcae0572f
+     - 57a2ba7f1ec0, dbc3777bad48, 7bc58b52e9bb, 565043077499
+   * - SPEF without its date line
+     - 27e803ea7e6c
+     - f83dcf53a1a8
+
+The GDS files carry the dates of their records and are not compared by md5.
+
+The trial's table (``make signoff: PASS``), from the sign-off runs on::
+
+   signoff-cluster            PASS         1174  build/signoff_all/signoff-cluster.log
+   cluster-scan-shift         PASS          336  build/signoff_all/cluster-scan-shift.log
+   cluster-vt                 PASS            2  build/signoff_all/cluster-vt.log
+   cluster-check              PASS           19  build/signoff_all/cluster-check.log
+   cluster-bist               PASS           12  build/signoff_all/cluster-bist.log
+   cluster-reports            PASS          507  build/signoff_all/cluster-reports.log
+   signoff-tile               PASS         1872  build/signoff_all/signoff-tile.log
+   tile-reports               PASS          323  build/signoff_all/tile-reports.log
+   tile-scan-shift            PASS         2037  build/signoff_all/tile-scan-shift.log
+   xcheck-netlist             PASS           61  build/signoff_all/xcheck-netlist.log
+   tile-vt                    PASS            2  build/signoff_all/tile-vt.log
+   tile-check                 PASS           23  build/signoff_all/tile-check.log
+   tile-lef-check             PASS            3  build/signoff_all/tile-lef-check.log
+   integration-tables-check   PASS            3  build/signoff_all/integration-tables-check.log
+   flat-timing                PASS          185  build/signoff_all/flat-timing.log
+   tile-bist                  PASS          577  build/signoff_all/tile-bist.log
+   make signoff: PASS
+
+Its sign-off runs are s16 (cluster) and t16d (tile)::
+
+   SIGNOFF PASS plover_cluster: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS plover_tile: 31 passed; not applicable: frozen, antenna, faults
+
+Their ``record`` checks pass against ``runs/signoff.csv`` (18 and 19
+items), and their figures are those of s11 and t16s: cluster setup +1.6 ps,
+hold +5.0 ps, 49.8 mW, IR 0.482%; tile setup +27.4 ps, hold +12.1 ps,
+231.7 mW, IR 1.586%, 34,934 cycles. Flat timing clocks 29,340 of 29,340
+registers in every mode and corner, with setup +5.8 ps, hold +16.0 ps at
+SS and +5.0 ps at FF between registers and a stall slack of at least
+68.3 ps. BIST finds every stuck bit in its own SRAM and no other, scan
+shift flushes 8 chains in the cluster and 40 (29,315 flops) in the tile,
+and the SLVT shares are 11.5% and 4.6%.
+
+``doc/layout_tables.rst`` was written by ``make integration-tables`` from
+the trial's databases once the tile's views existed, so that the run's
+``integration-tables-check`` compared it with a fresh copy. Its selftest
+passed on the same databases (a copy with the die width changed fails, as
+do a missing database and the abstract of another macro); ``make
+signoff`` now runs it with the check. ``tile-lef-check`` ran with its
+selftest.
+
+The trial leaves one step as the longest of the tail: the tile's scan
+shift (2,037 s) outlasts the tile's sign-off run (1,872 s) beside it,
+since its one simulation of all 40 chains runs on one core.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 9be0139. ``make signoff SIGNOFF_THREADS=7`` was run
 on a clean clone of it, with nothing copied into its build folder, and every
@@ -19,7 +255,7 @@ were written again, 25 s and 11 s), and the command then ran both sign-off
 runs and every own check from the start. Its table is the one below.
 
 Flow steps
-----------
+^^^^^^^^^^
 
 Steps of the first invocation, every one passing:
 
@@ -65,7 +301,7 @@ The flow steps took 7 h 2 min from the start of synthesis to the bump
 files.
 
 Verdicts
---------
+^^^^^^^^
 
 The second invocation's table, from its sign-off runs on (the flow steps
 above it each passed in 0 to 25 s)::
@@ -97,7 +333,7 @@ limits are the same at 9be0139 and at the commits after it, and
 ``signoff run --only lock`` passes on both levels in this checkout.
 
 Comparison with the README
---------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Every figure in the two runs' reports equals the figure of the run that the
 README cites, except the bench's wall time (``rtl_simulation_s``): 109 of
@@ -150,7 +386,7 @@ on t16s with s11 in the build folder. No difference was found, so neither
 the README nor the flow changed.
 
 Release runs
-------------
+^^^^^^^^^^^^
 
 With both levels passing, ``signoff run --release`` was run on the clean
 clone's layouts, the cluster as run s15 (``signoff run
@@ -168,7 +404,7 @@ folder, which passed 30 and 31 checks there with the ``lock`` check
 included.
 
 Earlier rebuild on two clones
------------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Before the run above, the same commit's tile steps were run on a second
 clean clone that was given copies of the cluster's views, while the first

@@ -698,12 +698,32 @@ figure here is an estimate until sign-off.
      - 0
      - pass
      - SIGNOFF PASS, 30 checks, with the release bars (lock not applicable in the clone)
+   * - s16
+     - cluster
+     - 91cdb27
+     - sign-off in the trial ``make signoff`` for release 1.0.1, build folder (rounds 1 to 3 built at b482b99), round 6 rebuilt at 14 threads
+     - +1.6
+     - 0
+     - FF +5.0
+     - 0
+     - pass
+     - SIGNOFF PASS, 30 checks, figures as s11, 1,174 s at 6 threads
+   * - t16d
+     - tile
+     - 91cdb27
+     - sign-off in the same trial, t16 with its clock ECO rebuilt byte for byte at 14 threads
+     - +27.4
+     - 0
+     - FF +12.1
+     - 0
+     - pass
+     - SIGNOFF PASS, 31 checks, figures as t16s, 1,872 s at 10 threads
 
 Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2),
 ``cluster_cts.rst`` (c5, c6), ``cluster_route.rst`` (c7 to c9, s1, s2),
 ``tile_route.rst`` (t3 to t5b, t4s, t5s), ``power_grid.rst`` (grid trials),
 ``closure.rst`` (c10, c11, s3, t6 and its sign-off), ``closure2.rst``
-(c12 to c14, s5 to s7, t7, t7s, t8), ``closure3.rst`` (c15 to t12s), ``closure4.rst`` (c17 to t13), ``closure5.rst`` (t14 to t14s2), ``closure6.rst`` (t15 to t16r) and ``release.rst`` (release 1.0: the clean ``make signoff`` with s13, s14, t16c, its release runs s15 and t16cr; t16m1, t16m). Run t3 was a first trial of the tile's
+(c12 to c14, s5 to s7, t7, t7s, t8), ``closure3.rst`` (c15 to t12s), ``closure4.rst`` (c17 to t13), ``closure5.rst`` (t14 to t14s2), ``closure6.rst`` (t15 to t16r) and ``release.rst`` (release 1.0: the clean ``make signoff`` with s13, s14, t16c, its release runs s15 and t16cr; t16m1, t16m; the trial for release 1.0.1 with s16 and t16d). Run t3 was a first trial of the tile's
 tree; its miss came from the same two causes that t4 shows.
 The layout pictures are ``plover_cluster_place.png`` (c2),
 ``plover_tile_place.png`` (t1), ``plover_cluster_route.png`` (c17, ECO round 6) and

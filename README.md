@@ -11,25 +11,43 @@ register ring. It is built in ASAP7 for 943 ps (1.06 GHz).
 
 ![Routed tile (run t16 with its clock ECO): four clusters around the spine, weight SRAMs at its centre, neighbor list in the west column, the chip's reserved M7 bands in dark red, and the test wires down the channel and the west column](runs/plover_tile_route.png)
 
-Both levels are signed off. Release 1.0 is commit 9be0139, and from a
-clean clone of it `make signoff` rebuilt both levels to
-GDS, the ECO rounds and hand-off views included, and gave **SIGNOFF PASS**
-in the cluster's run s14 (29 checks) and the tile's run t16c (30 checks),
-with every own check passing: flat timing across the hierarchy, scan shift
-through every chain, memory BIST through the ring, the four-state reset
-check, the SLVT share and the floorplan rules (`runs/release.rst`). Its
-layouts are those of the cluster's sixth ECO round and the tile's layout
-t16 with its clock ECO, database for database, and every figure of its two
-sign-off runs but the bench's wall time equals that of the runs that the
-table below cites (s11, t16s). The command ran in two invocations in the
-same folder, since the first was stopped at the start of the tile's
-sign-off run. The second found every database up to date and ran both
-sign-off runs and all checks again. `signoff run --release` on those layouts gives SIGNOFF PASS at both
-levels (s15, t16cr). The commits after
-9be0139 change only this README, the integration manual and the run
-records. The RTL was frozen at commit f4031cc, and the weight registers
-changed after it at commit 573c1d4. Figures come from the scripts of the
-commits that first record them in the run records.
+Release 1.0 is commit 9be0139, and both levels are signed off on it. From a
+clean clone of it, `make signoff` rebuilt both levels to GDS, the ECO rounds
+and hand-off views included, and gave **SIGNOFF PASS** in the cluster's run
+s14 (29 checks) and the tile's run t16c (30 checks), with every own check
+passing: flat timing across the hierarchy, scan shift through every chain,
+memory BIST through the ring, the four-state reset check, the SLVT share and
+the floorplan rules. `signoff run --release` on those layouts gives SIGNOFF
+PASS at both levels (s15, t16cr). The run record "Release 1.0" gives the
+steps and verdicts.
+
+The released layouts are the cluster's sixth ECO round (flow variant `eco6`)
+and the tile's layout t16 with its clock ECO (flow variant `eco_clock`). The
+rebuild repeated them database for database, and every figure of s14 and
+t16c but the bench's wall time equals that of the sign-off runs s11 and t16s
+on the same layouts, which the table below also cites. In the build folder
+that s11 and t16s judged, the runs with the release bars were s12 and t16r.
+The command ran in two
+invocations in the same folder, since the first was stopped at the start of
+the tile's sign-off run. The second found every database up to date and ran
+both sign-off runs and all checks again. The commits after 9be0139 up to
+0837afc change only this README, the integration manual and the run
+records.
+
+Release 1.0.1 is in preparation and keeps the same layouts. It adds the
+check of the tile's written LEF abstract and the integration manual's
+generated layout tables to `make signoff`, and shortens `make signoff`:
+stage reports run beside the flow, intermediate layouts get neither the
+flow's metrics nor GDS, the ECO rounds take 14 threads, and the views,
+flat timing and BIST run their sessions side by side. A trial of it in
+the build folder (commits b482b99 and 91cdb27) rebuilt every database that
+release 1.0 recorded byte for byte, passed every step with SIGNOFF PASS in
+s16 and t16d, and took 5 h 7 min, 4 h 26 min of it in flow steps
+(`runs/release.rst`, "Release 1.0.1 in preparation"). Its own clean run in
+one invocation has not been made yet. The RTL was
+frozen at commit f4031cc, and the weight registers changed after it at
+commit 573c1d4. Figures come from the scripts of the commits that first
+record them in the run records.
 
 ## Targets
 
@@ -62,16 +80,19 @@ for `make ir-maps` only), Python 3 with docutils, and `rumur` for `make model`.
 | `.ci/run` | the test command: model self-test, generated cases, four-state reset check, bench, coverage and mutants at both levels, the cluster through global placement, legalized and held to its floorplan rules, `signoff --early` on both levels |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make model` | the Murphi models of the gather protocol and the stall (outside CI) |
-| `make signoff` | from a clean checkout, both levels to GDS (cluster, its ECO when chosen, its views and landings, then the tile), `signoff run` on each level and every own check below, with a table of verdicts (the cluster's sign-off run and own checks run beside the tile flow, the tile's own checks beside its sign-off run); fails when any step does not pass (`SIGNOFF_ARGS=--dry-run` lists the steps) |
-| `make cluster-place cluster-cts cluster-grt cluster-route cluster-finish` | the cluster from synthesis to GDS, six threads |
+| `make signoff` | from a clean checkout, both levels to GDS (cluster, its ECO when chosen, its views and landings, then the tile), `signoff run` on each level and every own check below, with a table of verdicts (the cluster's sign-off run, own checks and stage reports run beside the tile flow, the tile's own checks and stage reports beside its sign-off run); fails when any step does not pass. `SIGNOFF_THREADS` is the number of cores it may use (default 15), and `SIGNOFF_ARGS=--dry-run` lists the steps |
+| `make cluster-place cluster-cts cluster-grt cluster-route cluster-finish` | the cluster's databases from synthesis to the finished layout, six threads |
+| `make cluster-reports tile-reports` | timing, clock, scan and routing reports of every stage of the base and of the final layout, the tile's four modes side by side |
 | `make cluster-eco`, `make cluster-eco2` to `cluster-eco6`, `make tile-eco` | the routed ECO (`flow/lib/eco.tcl`) as flow variants: the cluster's rounds, each on the round before (rounds 4 to 6 on round 3; round 6 is the cluster's final layout), and the tile's capture-mode and shift-mode hold rounds followed by its functional round; `make tile-eco-clock` then moves register clock pins still over the clock slew limit to a neighbouring leaf (the tile's final layout, flow variant `eco_clock`) |
-| `make tile-place tile-cts tile-grt tile-route tile-finish` | the tile on the cluster's hand-off views, eight threads |
+| `make tile-place tile-cts tile-grt tile-route tile-finish` | the tile's databases on the cluster's hand-off views, eight threads; only the final layouts (`CLUSTER_FINAL`, `TILE_FINAL`) get GDS and the flow's own metrics |
 | `make views` | hand-off views of both levels from the final databases (`CLUSTER_FINAL`, `TILE_FINAL`): GDS, LEF, Liberty at the slow, typical and fast corners each in its own session, netlist, SPEF and the SDC of each mode as read on the layout |
 | `make cluster-landings`, `make tile-bumps` | the feed points that the sign-off configurations include |
 | `signoff run signoff/plover_cluster.toml`, then `signoff/plover_tile.toml` | sign-off of each level (`-D variant=eco6` for the cluster's final layout, `-D variant=eco_clock` for the tile's) |
 | `make flat-timing` | flat timing of the tile with each cluster copy's netlist and parasitics, every mode and corner, every register clocked, stall legs against their budgets |
 | `make cluster-vt tile-vt`, `make cluster-check tile-check`, `make cluster-scan-shift tile-scan-shift`, `make xcheck-netlist` | SLVT share, floorplan rules with their bad cases, scan shift through every chain, four-state reset check |
 | `make cluster-bist tile-bist` | memory BIST on the final netlists, started and read through the ring, with stuck-bit runs |
+| `make tile-lef-check`, `make tile-lef-selftest` | the tile's written LEF abstract: M7 open over every reserved band, VDD and VSS pins present, every signal pin on the west or south edge; the selftest fails it on the bad abstracts in `tests/cases/` |
+| `make integration-tables`, `make integration-tables-check` | the integration manual's layout tables (`doc/layout_tables.rst`, generated) from the final databases and the tile's LEF; the check fails when the committed tables differ from the layout's |
 | `make ir-maps` | IR maps from each level's sign-off run into `runs/` |
 | `flow/lib/ir_trial.tcl` | static IR of a grid on a placed or routed database at the workload's power, used to judge grids before routing (`runs/power_grid.rst`) |
 
@@ -105,20 +126,23 @@ sign-off (SIGNOFF PASS, runs s10 and s11); the tile's sign-off (SIGNOFF PASS,
 run t16s); flat timing on t16 with round 6; the four-state reset check; flat
 timing that clocks every register in every mode; `make views`; the
 integration manual (`doc/integration.rst`); `make signoff` from a clean
-clone of the release commit 9be0139, every step passing (runs s14, t16c).
+clone of the release commit 9be0139, every step passing (runs s14, t16c);
+the integration manual's layout tables, generated from the released
+databases, and the check of the tile's written LEF abstract, both passing
+in the trial `make signoff` for release 1.0.1 (t16d).
 
-Power grids. Both were derived from the current in the specification and
-judged by trials on placed and routed databases before routing
-(`runs/power_grid.rst`), and the derivation was reviewed (design review rows
-R15 to R17). The cluster's M5 pairs are now 2.7 um apart, and its sign-off
-run s3 reads 0.48% on VDD and 0.48% on VSS against its 0.6% share, fed at the
-tile's landing points. The tile's M8 and M9 carry 1.9 um pairs every 6 um,
-M7 pairs stand on the clusters' centre columns, and the bumps alternate in
-rows and columns. The tile's sign-off runs read 1.58% on VDD and 1.55% on
-VSS against the 1.8% share on layout t6 (t6s), 1.76% and 1.74% on t7 (t7s),
-1.58% and 1.55% on t12 (t12s), 1.59% and 1.56% on t14 with its M7 straps at
-the deck's 0.64 um (t14s), and 1.59% and 1.56% on the final layout t16
-(t16s).
+Power grids. On the released layouts the tile reads 1.586% of drop on VDD
+and 1.561% on VSS against its 1.8% share (t16s, and the same in t16c), and
+the cluster 0.481% and 0.482% against its 0.6% share, fed at the tile's
+landing points (s11, and the same in s14). Both grids were derived from the
+current in the specification and judged by trials on placed and routed
+databases before routing (`runs/power_grid.rst`), and the derivation was
+reviewed (design review rows R15 to R17). The cluster's M5 pairs are 2.7 um
+apart. The tile's M8 and M9 carry 1.9 um pairs every 6 um, M7 pairs stand
+on the clusters' centre columns, and the bumps alternate in rows and
+columns. As history, the earlier tile layouts read 1.58% and 1.55% (t6s),
+1.76% and 1.74% (t7s), 1.58% and 1.55% (t12s) and 1.59% and 1.56% (t14s),
+and the cluster's run s3 read 0.48% on either rail.
 
 South-edge test pins. The test controls and the chains of the east clusters
 enter at the foot of the channel, and the ring, `scan_clk` and the chains of
@@ -197,11 +221,10 @@ commit 214eb0a, in 909 s at commit d38933c (beside the tile's ECO), in 919 s at 
 
 Open. `signoff/pending` holds no row. Still open or not done:
 
-- `make signoff` takes about 8 h 45 min here (7 h 2 min of flow steps,
-  then 1 h 41 min of sign-off runs and checks at seven threads). The
-  release run was made in two invocations in the same folder, because the
-  first was stopped at the tile's sign-off run (`runs/release.rst`). The
-  command has not run uninterrupted in one invocation.
+- Release 1.0.1's `make signoff` has not run from a clean clone in one
+  invocation. Release 1.0's took about 8 h 45 min in two invocations; the
+  trial of the shortened command took 5 h 7 min in the build folder, with
+  part of the Makefile changed during the run (`runs/release.rst`).
 - The tile's surviving mutant `plover_bank_controller.sv:79` changes only
   when a point's beats and the end of a layer come, by one cycle, which the
   interface manual leaves free (see below).
