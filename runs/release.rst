@@ -230,9 +230,9 @@ do a missing database and the abstract of another macro); ``make
 signoff`` now runs it with the check. ``tile-lef-check`` ran with its
 selftest.
 
-The trial leaves one step as the longest of the tail: the tile's scan
-shift (2,037 s) outlasts the tile's sign-off run (1,872 s) beside it,
-since its one simulation of all 40 chains runs on one core.
+The tail is the tile's sign-off run followed by BIST (2,449 s). The tile's
+scan shift beside them comes next at 2,037 s, since its one simulation of
+all 40 chains runs on one core, and it outlasts the sign-off run alone.
 
 Release 1.0
 -----------

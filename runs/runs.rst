@@ -671,7 +671,7 @@ figure here is an estimate until sign-off.
    * - t16c
      - tile
      - 9be0139
-     - sign-off in the clean ``make signoff`` (release 1.0), clock ECO layout rebuilt
+     - sign-off in the clean ``make signoff`` (release 1.0), clock ECO layout rebuilt; not the clock ECO stage row of the same name at d38933c above
      - +27.4
      - 0
      - FF +12.1, SS +18.1
