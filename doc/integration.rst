@@ -482,10 +482,11 @@ these SRAMs, not on the kit's and not on silicon.
 Sign-off state
 --------------
 
-Release 1.0 is commit 9be0139. Both levels give SIGNOFF PASS in their
-whole sign-off runs, the cluster in run s11 and the tile in run t16s, and
-again in ``make signoff`` on a clean clone of the release commit (runs s14
-and t16c), which rebuilt the same databases and views and passed every own
+Release 1.0.1 is commit 7f5b5b6, with the layouts of release 1.0 (commit
+9be0139). Both levels give SIGNOFF PASS in their whole sign-off runs, the
+cluster in run s11 and the tile in run t16s, and again in ``make signoff``
+on clean clones of both release commits (runs s14 and t16c for 1.0, s17 and
+t16e for 1.0.1), which rebuilt the same databases and passed every own
 check. ``signoff run --release`` passes on both levels, first on the
 original build (runs s12 and t16r) and again on the rebuild (runs s15 and
 t16cr). ``make signoff`` rebuilds both levels, runs both sign-off runs and

@@ -1,16 +1,19 @@
 Releases
 ========
 
-Release 1.0.1 in preparation
-----------------------------
+Release 1.0.1
+-------------
 
-Release 1.0.1 keeps the layouts of release 1.0 and changes no database,
-netlist, view or limit. It adds the check of the tile's written LEF
-(``make tile-lef-check``) and the integration manual's generated layout
-tables (``make integration-tables``, checked by
+Release 1.0.1 is commit 7f5b5b6. It keeps the layouts of release 1.0 and
+changes no database, netlist, view or limit. It adds the check of the
+tile's written LEF (``make tile-lef-check``) and the integration manual's
+generated layout tables (``make integration-tables``, checked by
 ``integration-tables-check``) to ``make signoff``, and it shortens ``make
-signoff`` so that it fits into one working session. Its own clean run, from
-a fresh clone in one invocation, has not been made yet.
+signoff`` so that it fits into one working session. ``make signoff
+SIGNOFF_THREADS=15`` ran once, uninterrupted, on a clean clone of 7f5b5b6
+with nothing copied into its build folder, and ended with ``make signoff:
+PASS`` after 5 h 6 min (section "Clean run" below). The commits after 7f5b5b6
+change only the README and the run records.
 
 Where the time went
 ^^^^^^^^^^^^^^^^^^^
@@ -73,6 +76,191 @@ Changes
   (6), the tile's those left by its checks (10). Flat timing runs its eight
   sessions at once, tile BIST its four runs at once.
 
+Clean run
+^^^^^^^^^
+
+The run started at 02:58:42 and ended at 08:04:53, one invocation of ``make
+signoff SIGNOFF_THREADS=15`` in a fresh clone of 7f5b5b6. CI ran beside it
+at the lowest priority during its first 15 minutes (cluster synthesis to
+the tree stage). Every step passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - release 1.0, seconds
+     - trial, seconds
+     - release 1.0.1, seconds
+   * - cluster synthesis, floorplan, placement
+     - 4,778 from synthesis to finish
+     - 97, 55, 351
+     - 133, 71, 423
+   * - cluster tree, global route, detailed route, finish
+     -
+     - 195, 440, 2,273, 75
+     - 241, 496, 2,204, 67
+   * - cluster rounds 1, 2 and 3
+     - 2,080, 1,933, 2,069
+     - 1,823, 1,499, 1,284 (6 threads)
+     - 939, 852, 914 (14 threads)
+   * - cluster round 6
+     - 2,291
+     - 983 (14 threads)
+     - 975 (14 threads)
+   * - cluster views, landings
+     - 300, 2
+     - 61, 1
+     - 56, 1
+   * - tile synthesis, floorplan, placement, tree, global route
+     - 63, 85, 817, 664, 551
+     - 38, 51, 403, 327, 310
+     - 44, 49, 415, 350, 313
+   * - tile detailed route, finish
+     - 1,938, 445
+     - 1,591, 54
+     - 2,068, 68
+   * - tile ECO (capture, shift and functional rounds)
+     - 5,318
+     - 2,812 (14 threads)
+     - 3,453 (14 threads)
+   * - tile clock ECO
+     - 1,866
+     - 1,201 (14 threads)
+     - 1,414 (14 threads)
+   * - tile views, bumps
+     - 154, 0
+     - 33, 0
+     - 36, 0
+   * - flow steps in all
+     - 25,354 (7 h 2 min)
+     - 15,957 (4 h 26 min)
+     - 15,582 (4 h 20 min)
+   * - cluster sign-off run, beside the tile flow
+     - 1,361 (7 threads)
+     - 1,174 (6 threads)
+     - 1,332 (6 threads)
+   * - tile sign-off run
+     - 2,848 (7 threads)
+     - 1,872 (10 threads)
+     - 2,130 (10 threads)
+   * - tile scan shift, beside the tile's sign-off run
+     - 2,172
+     - 2,037
+     - 2,306
+   * - flat timing, after the tile's sign-off run
+     - 1,355
+     - 185
+     - 224
+   * - tile BIST, beside flat timing
+     - 1,219
+     - 577
+     - 659
+   * - after the flow steps
+     - 4,203 (second invocation 6,060)
+     - 2,449
+     - 2,789 (46 min)
+   * - whole run
+     - about 8 h 45 min in two invocations
+     - 5 h 7 min, cluster base built first
+     - 5 h 6 min in one invocation
+
+The cluster's four ECO rounds took 3,680 s at 14 threads, against 8,373 s
+in release 1.0 and 5,589 s in the trial. The tile's detailed route, its
+ECO rounds and its clock ECO took 18 to 30% longer than in the trial, with
+the same thread counts and the same databases, and nothing else ran beside
+the ECO rounds. In the tile's capture round the router's CPU time was
+2 h 26 min against 2 h 9 min in the trial, and the single-threaded fill
+step 11.0 s against 7.9 s, so the cores of this session ran slower than
+the trial's. The cluster's sign-off run and checks ran beside the tile's
+placement, tree, global route and detailed route (05:01 to 05:44), and
+the cluster's stage reports ended there too (735 s).
+
+Comparison with release 1.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every database that release 1.0 recorded was rebuilt byte for byte (md5,
+first 12 digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - md5, release 1.0 and release 1.0.1
+   * - cluster netlists of rounds 1, 2, 3 and 6
+     - 0c2d7049a59b, 82d10ca29d6a, a4a65f9bd03b, f079beef5b2c
+   * - tile ``6_final.odb`` of the base, ``eco_test``, ``eco_shift``,
+       ``eco`` and ``eco_clock``
+     - 79493493ccdd, e31370425ca7, 1c5853dc1064, e8837b402fa0,
+       81b88e3ad22c
+   * - tile clock ECO ``5_route.odb``
+     - 6736a787ac4b
+   * - tile netlist
+     - 7c977e7a2697
+
+The cluster's rounds 1 to 3 ran at 14 threads here and at six in the trial,
+with the same netlists, so every ECO round of both levels has now been
+seen to give the same database at two thread counts.
+
+The views equal those of the trial (table under "Trial in the build
+folder"): LEF, Liberty and netlists of both levels, the cluster's four SDC
+files, and both SPEF files apart from their date lines. The tile's four SDC
+files hold the same lines as the trial's, but the two pairs of cell
+derates for the SRAMs (``fakeram_256x128`` and ``fakeram7_2048x39``) are
+written in the other order. Sorted, each equals the trial's (func
+4fc598ad51ee, shift ca8d93fb523d, capture 2626864e8ffc, mbist
+176f2fd48273). The GDS files of both levels, with the dates of their
+library and structure records (194 in the tile, 168 in the cluster) set to
+zero, equal the trial's (tile 42dcf5121c86, cluster 56a7f4da77d7).
+
+Verdicts
+^^^^^^^^
+
+The run's table, from the sign-off runs on::
+
+   signoff-cluster            PASS         1332  build/signoff_all/signoff-cluster.log
+   cluster-scan-shift         PASS          446  build/signoff_all/cluster-scan-shift.log
+   cluster-vt                 PASS            3  build/signoff_all/cluster-vt.log
+   cluster-check              PASS           24  build/signoff_all/cluster-check.log
+   cluster-bist               PASS           15  build/signoff_all/cluster-bist.log
+   cluster-reports            PASS          735  build/signoff_all/cluster-reports.log
+   signoff-tile               PASS         2130  build/signoff_all/signoff-tile.log
+   tile-reports               PASS          372  build/signoff_all/tile-reports.log
+   tile-scan-shift            PASS         2306  build/signoff_all/tile-scan-shift.log
+   xcheck-netlist             PASS           78  build/signoff_all/xcheck-netlist.log
+   tile-vt                    PASS            3  build/signoff_all/tile-vt.log
+   tile-check                 PASS           28  build/signoff_all/tile-check.log
+   tile-lef-check             PASS            3  build/signoff_all/tile-lef-check.log
+   integration-tables-check   PASS           19  build/signoff_all/integration-tables-check.log
+   flat-timing                PASS          224  build/signoff_all/flat-timing.log
+   tile-bist                  PASS          659  build/signoff_all/tile-bist.log
+   make signoff: PASS
+
+Run s17 is the cluster's sign-off run and t16e the tile's. They give::
+
+   SIGNOFF PASS plover_cluster: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS plover_tile: 30 passed; not applicable: lock, frozen, antenna, faults
+
+The ``lock`` check is not applicable in a clone outside this checkout's
+folder, as for release 1.0. ``signoff run --only lock`` passes on both
+levels in this checkout at 7f5b5b6.
+
+Every figure in the two runs' reports equals the figure of the run that
+the README cites, except the bench's wall time (``rtl_simulation_s``): 109
+of 109 against s11 (and s16), and 118 of 118 against t16s (and t16d). Their
+``record`` checks pass (18 and 19 items). The eight flat-timing logs are byte for byte those of the trial
+(29,340 of 29,340 registers clocked in every mode and corner). Scan shift
+flushes 8 chains in the cluster and 40 in the tile (longest 775 flops),
+tile BIST passes its four runs (every stuck bit found in its own SRAM and
+no other), the four-state reset check finds 0 unknown control outputs in
+499 core and 118 ring samples, and the SLVT shares are 11.5% and 4.6%.
+The LEF check reads M7 open over 16 of 16 reserved bands, VDD and VSS
+present (59 and 58 shapes on M9) and 431 signal pins on the west and south
+edges, and the layout tables regenerated from the rebuilt databases equal
+the committed ones. Both checks' bad cases fail as they must.
+
+``signoff run --release`` was not run again on these layouts. They are the
+layouts that s15 and t16cr judged with the release bars, byte for byte.
+
 Trial in the build folder
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -82,76 +270,16 @@ targets, then ``make signoff SIGNOFF_THREADS=15`` ran from them in the same
 folder. The Makefile changed during the run: the cluster's rounds 1 to 3
 ran at six threads, and round 6, the views and every later step at the
 Makefile of commit 91cdb27. The step times are therefore those of a mixed
-run, and the clean run of the release will give its own.
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - release 1.0, seconds
-     - trial, seconds
-   * - cluster synthesis to placement (synth, floorplan, place)
-     - 4,778 from synthesis to finish
-     - 97, 55, 351
-   * - cluster tree, global route, detailed route, finish
-     -
-     - 195, 440, 2,273, 75
-   * - cluster rounds 1, 2 and 3 (six threads in the trial)
-     - 2,080, 1,933, 2,069
-     - 1,823, 1,499, 1,284
-   * - cluster round 6 (14 threads in the trial)
-     - 2,291
-     - 983
-   * - cluster views, landings
-     - 300, 2
-     - 61, 1
-   * - tile synthesis, floorplan, placement, tree, global route
-     - 63, 85, 817, 664, 551
-     - 38, 51, 403, 327, 310
-   * - tile detailed route, finish
-     - 1,938, 445
-     - 1,591, 54
-   * - tile ECO (capture, shift and functional rounds), 14 threads
-     - 5,318
-     - 2,812
-   * - tile clock ECO, 14 threads
-     - 1,866
-     - 1,201
-   * - tile views, bumps
-     - 154, 0
-     - 33, 0
-   * - flow steps in all
-     - 25,354 (7 h 2 min)
-     - 15,957 (4 h 26 min)
-   * - cluster sign-off run, beside the tile flow
-     - 1,361 (7 threads)
-     - 1,174 (6 threads)
-   * - tile sign-off run
-     - 2,848 (7 threads)
-     - 1,872 (10 threads)
-   * - tile scan shift, beside the tile's sign-off run
-     - 2,172
-     - 2,037
-   * - flat timing, after the tile's sign-off run
-     - 1,355
-     - 185
-   * - tile BIST, beside flat timing
-     - 1,219
-     - 577
-   * - after the flow steps: the tile's sign-off run, then flat timing and
-       BIST
-     - 4,203 (1 h 10 min; the second invocation took 1 h 41 min, since it
-       also ran the cluster's run and checks first)
-     - 2,449 (41 min)
+run. They stand beside the clean run's in the table under "Clean run".
 
 The tile's placement and tree stages ran beside the cluster's sign-off run
-in both runs. The cluster's stage reports (507 s) and the tile's (323 s)
+in release 1.0 and in the trial. The cluster's stage reports (507 s) and the tile's (323 s)
 ran beside the tile flow and beside the tile's sign-off run, off the path.
 From the start of the cluster's synthesis at 21:25:54 to the end of ``make
 signoff`` at 02:33:16 the trial took 5 h 7 min. In it, rounds 1 to 3 of the
 cluster ran at six threads for 4,606 s. Round 6 took 983 s at 14 threads
-against 2,291 s before, so the clean run, with every round at 14 threads,
-is expected a little shorter, which it has to show.
+against 2,291 s before. The clean run, with every round at 14 threads, took
+5 h 6 min in one invocation.
 
 Every database that release 1.0 recorded was rebuilt byte for byte (md5,
 first 12 digits): the cluster's netlists of rounds 1, 2, 3 and 6

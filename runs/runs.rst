@@ -718,12 +718,32 @@ figure here is an estimate until sign-off.
      - 0
      - pass
      - SIGNOFF PASS, 31 checks, figures as t16s, 1,872 s at 10 threads
+   * - s17
+     - cluster
+     - 7f5b5b6
+     - sign-off in the clean ``make signoff`` of release 1.0.1 (one invocation), ECO rounds 1 to 6 rebuilt at 14 threads
+     - +1.6
+     - 0
+     - FF +5.0
+     - 0
+     - pass
+     - SIGNOFF PASS, 29 checks, all 109 figures as s11, 1,332 s at 6 threads
+   * - t16e
+     - tile
+     - 7f5b5b6
+     - sign-off in the same run, t16 with its clock ECO rebuilt byte for byte
+     - +27.4
+     - 0
+     - FF +12.1, SS +18.1
+     - 0
+     - pass
+     - SIGNOFF PASS, 30 checks, all 118 figures as t16s, 2,130 s at 10 threads; every own check of ``make signoff`` passes
 
 Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2),
 ``cluster_cts.rst`` (c5, c6), ``cluster_route.rst`` (c7 to c9, s1, s2),
 ``tile_route.rst`` (t3 to t5b, t4s, t5s), ``power_grid.rst`` (grid trials),
 ``closure.rst`` (c10, c11, s3, t6 and its sign-off), ``closure2.rst``
-(c12 to c14, s5 to s7, t7, t7s, t8), ``closure3.rst`` (c15 to t12s), ``closure4.rst`` (c17 to t13), ``closure5.rst`` (t14 to t14s2), ``closure6.rst`` (t15 to t16r) and ``release.rst`` (release 1.0: the clean ``make signoff`` with s13, s14, t16c, its release runs s15 and t16cr; t16m1, t16m; the trial for release 1.0.1 with s16 and t16d). Run t3 was a first trial of the tile's
+(c12 to c14, s5 to s7, t7, t7s, t8), ``closure3.rst`` (c15 to t12s), ``closure4.rst`` (c17 to t13), ``closure5.rst`` (t14 to t14s2), ``closure6.rst`` (t15 to t16r) and ``release.rst`` (release 1.0: the clean ``make signoff`` with s13, s14, t16c, its release runs s15 and t16cr; t16m1, t16m; the trial for release 1.0.1 with s16 and t16d; release 1.0.1's clean ``make signoff`` with s17 and t16e). Run t3 was a first trial of the tile's
 tree; its miss came from the same two causes that t4 shows.
 The layout pictures are ``plover_cluster_place.png`` (c2),
 ``plover_tile_place.png`` (t1), ``plover_cluster_route.png`` (c17, ECO round 6) and

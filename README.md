@@ -11,40 +11,34 @@ register ring. It is built in ASAP7 for 943 ps (1.06 GHz).
 
 ![Routed tile (run t16 with its clock ECO): four clusters around the spine, weight SRAMs at its centre, neighbor list in the west column, the chip's reserved M7 bands in dark red, and the test wires down the channel and the west column](runs/plover_tile_route.png)
 
-Release 1.0 is commit 9be0139, and both levels are signed off on it. From a
-clean clone of it, `make signoff` rebuilt both levels to GDS, the ECO rounds
-and hand-off views included, and gave **SIGNOFF PASS** in the cluster's run
-s14 (29 checks) and the tile's run t16c (30 checks), with every own check
-passing: flat timing across the hierarchy, scan shift through every chain,
-memory BIST through the ring, the four-state reset check, the SLVT share and
-the floorplan rules. `signoff run --release` on those layouts gives SIGNOFF
-PASS at both levels (s15, t16cr). The run record "Release 1.0" gives the
-steps and verdicts.
+Release 1.0.1 is commit 7f5b5b6, and both levels are signed off on it. From
+a clean clone of it, one uninterrupted `make signoff` rebuilt both levels to
+GDS, the ECO rounds and hand-off views included, in 5 h 6 min, and gave
+**SIGNOFF PASS** in the cluster's run s17 (29 checks) and the tile's run
+t16e (30 checks), with every own check passing: flat timing across the
+hierarchy, scan shift through every chain, memory BIST through the ring,
+the four-state reset check, the SLVT share, the floorplan rules, the tile's
+written LEF abstract and the integration manual's generated layout tables.
+The run record "Release 1.0.1" (`runs/release.rst`) gives the steps, the
+verdicts and the comparison with release 1.0.
 
 The released layouts are the cluster's sixth ECO round (flow variant `eco6`)
-and the tile's layout t16 with its clock ECO (flow variant `eco_clock`). The
-rebuild repeated them database for database, and every figure of s14 and
-t16c but the bench's wall time equals that of the sign-off runs s11 and t16s
-on the same layouts, which the table below also cites. In the build folder
-that s11 and t16s judged, the runs with the release bars were s12 and t16r.
-The command ran in two
-invocations in the same folder, since the first was stopped at the start of
-the tile's sign-off run. The second found every database up to date and ran
-both sign-off runs and all checks again. The commits after 9be0139 up to
-0837afc change only this README, the integration manual and the run
-records.
+and the tile's layout t16 with its clock ECO (flow variant `eco_clock`).
+Release 1.0.1 rebuilt every database of release 1.0 byte for byte, and every
+figure of s17 and t16e but the bench's wall time equals that of the sign-off
+runs s11 and t16s on the same layouts, which the table below cites. The runs
+with the release bars on these layouts are s12 and t16r (build folder) and
+s15 and t16cr (clean rebuild of release 1.0). The commits after 7f5b5b6
+change only this README and the run records.
 
-Release 1.0.1 is in preparation and keeps the same layouts. It adds the
-check of the tile's written LEF abstract and the integration manual's
-generated layout tables to `make signoff`, and shortens `make signoff`:
-stage reports run beside the flow, intermediate layouts get neither the
-flow's metrics nor GDS, the ECO rounds take 14 threads, and the views,
-flat timing and BIST run their sessions side by side. A trial of it in
-the build folder (commits b482b99 and 91cdb27) rebuilt every database that
-release 1.0 recorded byte for byte, passed every step with SIGNOFF PASS in
-s16 and t16d, and took 5 h 7 min, 4 h 26 min of it in flow steps
-(`runs/release.rst`, "Release 1.0.1 in preparation"). Its own clean run in
-one invocation has not been made yet. The RTL was
+Since release 1.0 (commit 9be0139), release 1.0.1 adds the check of the
+tile's written LEF abstract and the integration manual's generated layout
+tables to `make signoff`, describes the released layouts in the integration
+manual, and shortens `make signoff` from about 8 h 45 min in two
+invocations to 5 h 6 min in one: stage reports run beside the flow,
+intermediate layouts get neither the flow's metrics nor GDS, the ECO rounds
+take 14 threads, and the views, flat timing and BIST run their sessions side
+by side. The RTL was
 frozen at commit f4031cc, and the weight registers changed after it at
 commit 573c1d4. Figures come from the scripts of the commits that first
 record them in the run records.
@@ -126,10 +120,11 @@ sign-off (SIGNOFF PASS, runs s10 and s11); the tile's sign-off (SIGNOFF PASS,
 run t16s); flat timing on t16 with round 6; the four-state reset check; flat
 timing that clocks every register in every mode; `make views`; the
 integration manual (`doc/integration.rst`); `make signoff` from a clean
-clone of the release commit 9be0139, every step passing (runs s14, t16c);
-the integration manual's layout tables, generated from the released
-databases, and the check of the tile's written LEF abstract, both passing
-in the trial `make signoff` for release 1.0.1 (t16d).
+clone of release 1.0 (commit 9be0139, runs s14, t16c, in two invocations)
+and of release 1.0.1 (commit 7f5b5b6, runs s17, t16e, in one uninterrupted
+invocation of 5 h 6 min), every step passing; the integration manual's layout
+tables, generated from the released databases, and the check of the tile's
+written LEF abstract, both passing in that run.
 
 Power grids. On the released layouts the tile reads 1.586% of drop on VDD
 and 1.561% on VSS against its 1.8% share (t16s, and the same in t16c), and
@@ -217,14 +212,10 @@ without resizing for the floorplan check. On clean clones with an empty
 HOME it passed in 695 s at commit f973382, beside the tile's detailed route,
 in 520 s at commit 1d7c74a, in 535 s at commit cf89e36, in 557 s at commit c1474c4, in 684 s at
 commit 5f0d410 (after the weight register change), in 735 s at commit 7e6dbe9, in 537 s at
-commit 214eb0a, in 909 s at commit d38933c (beside the tile's ECO), in 919 s at commit 4aac681, in 646 s at commit 9be0139 (beside the clean rebuild), in 668 s at commit d4483ba, which records the release, and in 616 s at commit 94a6a71, after the LEF check, the layout tables and the shortened `make signoff`.
+commit 214eb0a, in 909 s at commit d38933c (beside the tile's ECO), in 919 s at commit 4aac681, in 646 s at commit 9be0139 (beside the clean rebuild), in 668 s at commit d4483ba, which records the release, in 616 s at commit 94a6a71, after the LEF check, the layout tables and the shortened `make signoff`, and in 574 s at commit 7f5b5b6, the release 1.0.1 commit, at the lowest priority beside the first 15 minutes of its `make signoff`.
 
 Open. `signoff/pending` holds no row. Still open or not done:
 
-- Release 1.0.1's `make signoff` has not run from a clean clone in one
-  invocation. Release 1.0's took about 8 h 45 min in two invocations; the
-  trial of the shortened command took 5 h 7 min in the build folder, with
-  part of the Makefile changed during the run (`runs/release.rst`).
 - The tile's surviving mutant `plover_bank_controller.sv:79` changes only
   when a point's beats and the end of a layer come, by one cycle, which the
   interface manual leaves free (see below).
@@ -234,6 +225,10 @@ Open. `signoff/pending` holds no row. Still open or not done:
 - The SDC sets no slew limit on clock paths, so the clock-path slew script
   that such a limit calls for is not written. Clock-pin slew is judged by
   the sign-off run's `clocks` check.
+- The tile's SDC views are not byte for byte repeatable: the timer can write
+  the derate pairs of the two SRAM cells in either order, so release
+  1.0.1's four SDC files hold the trial's lines in another order. Views are
+  compared sorted; the writer was not changed in this release.
 
 ### Surviving mutants
 
