@@ -212,7 +212,7 @@ without resizing for the floorplan check. On clean clones with an empty
 HOME it passed in 695 s at commit f973382, beside the tile's detailed route,
 in 520 s at commit 1d7c74a, in 535 s at commit cf89e36, in 557 s at commit c1474c4, in 684 s at
 commit 5f0d410 (after the weight register change), in 735 s at commit 7e6dbe9, in 537 s at
-commit 214eb0a, in 909 s at commit d38933c (beside the tile's ECO), in 919 s at commit 4aac681, in 646 s at commit 9be0139 (beside the clean rebuild), in 668 s at commit d4483ba, which records the release, in 616 s at commit 94a6a71, after the LEF check, the layout tables and the shortened `make signoff`, and in 574 s at commit 7f5b5b6, the release 1.0.1 commit, at the lowest priority beside the first 15 minutes of its `make signoff`.
+commit 214eb0a, in 909 s at commit d38933c (beside the tile's ECO), in 919 s at commit 4aac681, in 646 s at commit 9be0139 (beside the clean rebuild), in 668 s at commit d4483ba, which records the release, in 616 s at commit 94a6a71, after the LEF check, the layout tables and the shortened `make signoff`, and in 574 s at commit 7f5b5b6, the release 1.0.1 commit, at the lowest priority beside the first 15 minutes of its `make signoff`, and in 634 s at commit f789c3d, which records that run.
 
 Open. `signoff/pending` holds no row. Still open or not done:
 
