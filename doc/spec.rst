@@ -466,7 +466,9 @@ An access reaches the core registers through a request and acknowledge
 handshake with two-stage synchronizers (``plover_sync``). The round trip
 takes at most 7 ``ring_clk`` cycles, inside the node's 10-cycle delay. The
 crossing's address and data registers load only while the crossing is idle,
-so they are stable whenever ``clk`` samples them. An access that finds the
+and its answer registers only as the core acknowledges an access. None of
+them takes a reset, so each is stable whenever the other clock samples it,
+whatever a reset of the side that holds it does. An access that finds the
 crossing busy or the core in reset is answered in its slot with a status and
 has no effect. Paths across the crossing are limited to one ``clk`` period.
 

@@ -189,11 +189,10 @@ module plover_core_registers (
     end
   end
 
+  // the answer takes no reset, since the ring may still be loading it when a
+  // core reset clears the acknowledge
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cross_rdata <= '0;
-      cross_bad <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       cross_rdata <= request_write ? '0 : read_data;
       cross_bad <= unmapped;
     end

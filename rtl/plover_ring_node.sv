@@ -145,13 +145,11 @@ module plover_ring_node (
     end
   end
 
-  // address, operation and data load only while the crossing is idle
+  // address, operation and data load only while the crossing is idle, and
+  // take no reset, since the core may still be loading them when a ring reset
+  // clears the request
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cross_write <= 1'b0;
-      cross_addr <= '0;
-      cross_wdata <= '0;
-    end else if (issue) begin
+    if (issue) begin
       cross_write <= stage3_data[10];
       cross_addr <= stage3_data[7:0];
       cross_wdata <= stage2_data;

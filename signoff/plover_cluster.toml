@@ -57,6 +57,11 @@ output_pct = [0, 60]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
+# power over the workload's busy window, from the first start to the last result beat, which the bench prints
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # the landing points are generated from the routed cluster
 [[rebuilt]]
 built = "build/flow/plover_cluster/landings.toml"

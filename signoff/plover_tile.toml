@@ -43,6 +43,11 @@ lef = "$cluster_views/plover_cluster.lef"
 gds = "$cluster_views/plover_cluster.gds"
 lib = { slow = "$cluster_views/plover_cluster_slow.lib", fast = "$cluster_views/plover_cluster_fast.lib", typical = "$cluster_views/plover_cluster_typical.lib" }
 
+# power over the workload's busy window, from the first start to the last result beat, which the bench prints
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # the bump feed points are generated with the tile's power grid
 [[rebuilt]]
 built = "$work/bumps_power.toml"
@@ -56,7 +61,8 @@ stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched at the clock tree stage"
 
 # the register ring's crossing into the core: request and acknowledge levels are synchronized, and the
-# address, data and answer registers load only on the synchronized handshake while the other side holds them
+# address, data and answer registers load only on the synchronized handshake while the other side holds them.
+# They take no reset, so a reset of the side that holds them cannot change them while the other side samples them.
 [[crossing]]
 scheme = "synchroniser"
 from = ["ports_open", "u_core_registers.cross_ack", "u_ring_node.cross_req"]
@@ -93,10 +99,10 @@ reason = "the ring's synchronized reset reaches the core only through the ring-r
 scheme = "qualified"
 from = ["u_ring_node.cross_write", "u_ring_node.cross_addr", "u_ring_node.cross_wdata"]
 to = ["u_core_registers.request_write", "u_core_registers.request_addr", "u_core_registers.request_wdata"]
-reason = "held by the ring side from request to acknowledge; loaded in the core only when the synchronized request is taken"
+reason = "loaded by the ring side only as it raises the request, with no reset, so a ring reset leaves them as the core takes them; loaded in the core only when the synchronized request is taken"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_registers.cross_rdata", "u_core_registers.cross_bad"]
 to = ["u_ring_node.answer_rdata", "u_ring_node.answer_bad"]
-reason = "held by the core side while it acknowledges; loaded in the ring only when the synchronized acknowledge meets its request"
+reason = "loaded by the core side only as it raises the acknowledge, with no reset, so they hold through a core reset until the next access; loaded in the ring only when the synchronized acknowledge meets its request"

@@ -1021,12 +1021,55 @@ module plover_tile_tb;
     expect_reg(REG_NEIGHBOR_COUNT, 16'h0000, "NEIGHBOR_COUNT after a core reset");
   endtask
 
+  // an ID read with rst_n falling offset_ns after the ring edge that samples its first word
+  real core_rise_time;
+
+  always @(posedge core_clock)
+    core_rise_time = $realtime;
+
+  task automatic reset_during_read(input real offset_ns, input real length_ns);
+    int          status;
+    logic [15:0] value;
+    fork
+      reg_access(OP_READ, REG_ID, 16'h0000, status, value);
+      begin
+        wait (ring_in_valid === 1'b1);
+        @(posedge ring_clock);
+        #(offset_ns);
+        core_reset_pulse(length_ns);
+      end
+    join
+    if (!(status == RING_CORE_RESET && value === 16'h0000) && !(status == RING_OK && value === TILE_ID))
+      fail($sformatf("ID read with rst_n falling %0.1f ns after its first word: %s with data %h", offset_ns,
+                     status_name(status), value));
+    wait_core_ready();
+  endtask
+
+  // three phases of ring_clk against clk at the sampling edge, 0 to 36 ns in 0.5 ns steps
+  task automatic reset_read_sweep();
+    real phase_ns;
+    for (int bucket = 0; bucket < 3; bucket++) begin
+      for (int step = 0; step <= 72; step++) begin
+        // the access's first word is sampled one ring period after the edge at which it is handed over
+        do begin
+          @(posedge ring_clock);
+          phase_ns = $realtime + RING_PERIOD_NS - core_rise_time;
+          phase_ns = phase_ns - clk_period_ns * $floor(phase_ns / clk_period_ns);
+        end while (int'($floor(3.0 * phase_ns / clk_period_ns)) != bucket);
+        reset_during_read(0.5 * step, RESET_MIN_NS + 0.5 * (step % 27));
+      end
+    end
+  endtask
+
   task automatic run_core_reset();
     logic [15:0] value;
     int          status;
     longint      stamp;
 
     read_case("short");
+
+    // core resets across the ring's answer to a read
+    reset_read_sweep();
 
     // mid-load of features, a ring write in reset, then a refused start
     reg_write(REG_MULT, 16'h1234);
