@@ -191,15 +191,19 @@ the cluster's reset pipeline (4.7 ns).
 
 A core reset alone clears every core register, the loaders, the sequencer,
 the dispatchers, the clusters and the streamer. SRAM contents are not
-cleared. While the core is in reset and for 8 to 9 ``clk`` cycles after
-``rst_n`` rises, ``in_axis_tready``, ``nbr_ready`` and ``out_axis_tvalid`` are
-low. The ring answers every access to this tile whose first word arrives
-while the core is in reset, or less than 8 ``ring_clk`` cycles (32 ns) after
-``rst_n`` rises, with status ``CORE_RESET`` and no effect, and serves every
-later one. An access whose first word arrives less than 3 ``ring_clk``
-cycles after ``rst_n`` falls may be served or answered ``CORE_RESET``, since
-the ring learns of the reset through a synchronizer; a write served then is
-undone by the reset. Packets for other tiles pass through unchanged.
+cleared. After ``rst_n`` falls, a transfer can still take place at the first
+four rising edges of ``clk``. From then until 8 to 9 ``clk`` cycles after
+``rst_n`` rises, ``in_axis_tready``, ``nbr_ready`` and ``out_axis_tvalid``
+are low.
+
+The ring answers an access to this tile with status ``CORE_RESET`` and no
+effect when its first word arrives from 3 ``ring_clk`` cycles after ``rst_n``
+falls until 3 ``ring_clk`` cycles (12 ns) after it rises. It serves an access
+whose first word arrives 7 ``ring_clk`` cycles or more before ``rst_n``
+falls, or 6 ``ring_clk`` cycles (24 ns) or more after it rises. An access in
+between may be served or answered ``CORE_RESET``, since the reset reaches the
+ring through synchronizers. A write served then is undone by the reset.
+Packets for other tiles pass through unchanged.
 
 A ring reset alone clears the ring node and the ring side of the register
 crossing. ``ring_out_valid`` is low while the ring is in reset. The core keeps
@@ -209,9 +213,10 @@ and its response is lost.
 
 After either reset ends, an access in the first cycle is served normally:
 the first ``clk`` cycle in which ``in_axis_tready`` or ``nbr_ready`` is high
-accepts a transfer, and the ring accepts a packet whose first word arrives in
-the first ``ring_clk`` cycle after the ring's reset ends, provided that
-``ring_in_valid`` was low in that cycle's predecessor (see packet framing).
+accepts a transfer, and the ring accepts a packet whose first word arrives 3
+``ring_clk`` cycles or more after ``ring_rst_n`` rises, provided that
+``ring_in_valid`` was low in the cycle before (see packet framing). An earlier
+packet is passed or dropped whole.
 
 Input stream (``in_axis_``)
 ---------------------------
@@ -249,10 +254,10 @@ discarded and sets ``LOAD_ERROR``. Beats for a destination whose count is
 incomplete and whose loader is not armed (after a core reset, or after a cut
 load) are discarded without error.
 
-``in_axis_tready`` is low in core reset and for 8 cycles after it, while a
-layer runs (from an accepted start until the last point's results are
-written), and while any BIST runs. It may also drop for single cycles while a
-feature write waits for its bank port. At other times it is high.
+``in_axis_tready`` is low around a core reset as section "Reset" gives,
+while a layer runs (from an accepted start until the last point's results
+are written), and while any BIST runs. It may also drop for single cycles
+while a feature write waits for its bank port. At other times it is high.
 
 Output stream (``out_axis_``)
 -----------------------------
@@ -263,10 +268,11 @@ Each finished point leaves as four beats, word ``w`` = 0 to 3 in order; byte
 four beats, and ``out_axis_tlast`` is high on the fourth. Points leave in the
 order ``n`` = 0, 1, ... and, for each ``n``, clusters ``k`` = 0 to 3. The
 stream honours backpressure at any length without stalling the lanes, since
-the results wait in the output half until sent. ``out_axis_tvalid`` is low in
-core reset and, once high, stays high with its data unchanged until the beat
-is taken. ``out_axis_tdata`` is undefined while ``out_axis_tvalid`` is low;
-``out_axis_tuser`` and ``out_axis_tlast`` are always defined after reset.
+the results wait in the output half until sent. ``out_axis_tvalid`` is low
+around a core reset as section "Reset" gives and, once high, stays high with
+its data unchanged until the beat is taken. ``out_axis_tdata`` is undefined
+while ``out_axis_tvalid`` is low; ``out_axis_tuser`` and ``out_axis_tlast``
+are always defined after reset.
 
 Neighbor link (``nbr_``)
 ------------------------
@@ -278,8 +284,9 @@ the local point. Words are stored only while the neighbor loader is armed by
 its load command, and are accepted and discarded otherwise. The loader
 disarms after the 2,048th word. A word after a complete list and before the
 next load command is an extra word: it is discarded and sets ``LOAD_ERROR``.
-``nbr_ready`` is low in core reset and for 8 cycles after it, while a layer
-runs and while any BIST runs, and high otherwise.
+``nbr_ready`` is low around a core reset as section "Reset" gives, while a
+layer runs and while any BIST runs, and high otherwise. ``nbr_valid`` may fall
+before a transfer.
 
 Register ring (``ring_``)
 -------------------------
@@ -346,7 +353,8 @@ unchanged.
      - register address, as requested
    * - 1
      - 15:0
-     - read data; for a write, the data written; zero unless status is ``OK``
+     - read data, or for a write word 1 of the request; zero unless status is
+       ``OK``
 
 .. list-table:: Status
    :header-rows: 1
@@ -367,6 +375,10 @@ unchanged.
      - ``BAD_REQUEST``
      - unmapped address or reserved operation; no effect
 
+Where more than one applies, the first of these is given: ``BAD_REQUEST`` for
+a reserved operation, ``CORE_RESET``, ``BUSY``, ``BAD_REQUEST`` for an
+unmapped address.
+
 An access to this tile reaches the core registers through a request and
 acknowledge handshake between ``ring_clk`` and ``clk``. Its address and data
 registers load only while the crossing is idle, so a second access that
@@ -374,16 +386,18 @@ arrives before the first has been acknowledged gets ``BUSY``. The round trip
 takes at most 7 ``ring_clk`` cycles, inside the node's 10-cycle delay, with
 ``clk`` at 943 ps. In the shift and capture modes both sides run on
 ``scan_clk``, the round trip no longer fits the slot, and register accesses
-are not defined; packets still pass with their 10-cycle delay. At
-most one access to this tile can therefore take effect in any 10 ring cycles;
-a ring master that waits for each response before the next access to the same
-tile never sees ``BUSY``.
+to this tile must not be sent. Packets still pass with their 10-cycle delay.
+An access whose first word arrives less than 10 ``ring_clk`` cycles after
+that of an earlier access to this tile may get ``BUSY``. A ring master that
+waits for each response before the next access to the same tile never sees
+``BUSY``.
 
 Registers
 ---------
 
 Registers are 16 bits wide and live in the ``clk`` domain. Unused bits read
-as zero and are ignored on writes. "Refused" means that the write has no
+as zero and are ignored on writes. A write to a read-only register is
+answered ``OK`` and has no effect. "Refused" means that the write has no
 effect except that the sticky ``REFUSED`` bit is set; its response is still
 ``OK``.
 
@@ -461,8 +475,8 @@ effect except that the sticky ``REFUSED`` bit is set; its response is still
    * - 0x0F
      - ``LAYER_CYCLES_LO``
      - RO
-     - bits 15:0 of the cycle count from the accepted start to the last
-       result beat of the last layer
+     - bits 15:0 of the cycle count from the last accepted start to that
+       layer's last result beat, and before that beat the count so far
    * - 0x10
      - ``LAYER_CYCLES_HI``
      - RO
@@ -513,7 +527,8 @@ may be combined with any of them and acts first.
        are written in every cluster
    * - 1
      - ``STREAMING``
-     - results of the last layer are not all sent
+     - set by an accepted start, clear once every result beat of the started
+       layers has been taken
    * - 2
      - ``FEATURES_ARMED``
      - the feature loader is armed
@@ -585,8 +600,9 @@ the streamer holds unsent results in that half.
 Only one loader is armed at a time, so loads go one after another. An
 accepted ``BIST_START`` clears the complete flags and counts of the memories
 that it tests, because March C- leaves them at zero; a start is then refused
-until they are reloaded. A finished layer sets its output half's complete
-flag. A core reset clears all complete flags.
+until they are reloaded. An accepted ``START`` clears its output half's
+complete flag, and the finished layer sets it. A core reset clears all
+complete flags.
 
 Where a register write and a hardware update meet in one cycle, the
 hardware update of a sticky bit wins: a ``CLEAR_ERRORS`` in the cycle in
@@ -754,4 +770,4 @@ Conflicts and order
    * - any access while busy
      - refused as listed above
    * - any access in core reset
-     - status ``CORE_RESET``, no effect
+     - status ``CORE_RESET``, no effect, in the windows of section "Reset"

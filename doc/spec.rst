@@ -438,8 +438,9 @@ list are complete and the tile is not busy. From the accepted start until the
 layer ends, ``in_axis_tready`` and ``nbr_ready`` are low and weight and
 neighbor load commands are refused, so the weights and the neighbor list
 cannot change while a layer uses them. The layer settings (``MULT``,
-``SHIFT``, ``HALF``, ``POINTS``) are also fixed for that time. A finished
-layer marks its output half complete.
+``SHIFT``, ``HALF``, ``POINTS``) are also fixed for that time. An accepted
+start clears its output half's complete flag, and the finished layer sets
+it.
 
 The tile is busy while a layer runs, while a loader is armed, while a BIST
 runs, and, for an action that writes a half, while the streamer holds unsent
@@ -672,10 +673,11 @@ logic behind it is in reset.
 A core reset alone clears every core register, the loaders, the sequencer,
 the dispatchers, the clusters and the streamer, and it clears every count and
 complete flag. SRAM contents are kept but no longer count as loaded. The ring
-keeps running and answers every access to this tile with ``CORE_RESET`` and
-no effect. After the reset both input links accept and discard words until a
-load command arms their loader, so a word that a sender held valid through
-the reset is drained rather than stored. The sender starts again from word 0
+keeps running and answers accesses to this tile with ``CORE_RESET`` and no
+effect, within the windows that the interface manual gives. After the reset
+both input links accept and discard words until a load command arms their
+loader, so a word that a sender held valid through the reset is drained
+rather than stored. The sender starts again from word 0
 after the load command.
 
 A ring reset alone clears the ring node and both sides of the register
@@ -762,8 +764,9 @@ Memory BIST
 Every SRAM has March C- BIST in RTL. There is one engine in each cluster for
 its four SRAMs, one in the top for the two weight SRAMs and one for the
 neighbor-list SRAM. Each engine has a comparator per SRAM and runs at ``clk``
-in mbist mode, one operation a cycle. A run takes about 2,600 cycles for a
-256-word SRAM and about 20,500 for the neighbor list. BIST is selected,
+in mbist mode, one operation a cycle. Each engine tests its SRAMs together,
+so a run takes about 2,600 cycles for the feature banks or the weight SRAMs
+and about 20,500 for the neighbor list. BIST is selected,
 started and read through the ring (``BIST_SELECT``, ``BIST_START``,
 ``BIST_FAIL_BANKS``, ``BIST_FAIL_SPINE``), and ``in_axis_tready`` and
 ``nbr_ready`` are low while any BIST runs.
