@@ -10,7 +10,7 @@ plover_cluster,excepted_endpoints,0
 plover_cluster,exceptions,9
 plover_cluster,hold_slack_ns,0.005025
 plover_cluster,period_ns,0.943
-plover_cluster,power_mw,49.7915
+plover_cluster,power_mw,52.9143
 plover_cluster,setup_slack_ns,0.001646
 plover_cluster,synth_cells,52443
 plover_cluster,timed_endpoints,54038
@@ -19,16 +19,16 @@ plover_tile,bench_gather_latency_cycles,7
 plover_tile,bench_power_from_ns,6678.8
 plover_tile,bench_power_to_ns,38536.2
 plover_tile,bench_workload_cycles,34934
-plover_tile,cell_area_um2,3728.54
+plover_tile,cell_area_um2,3726.88
 plover_tile,core_area_um2,140789
 plover_tile,die_area_um2,142417
 plover_tile,excepted_endpoints,360
 plover_tile,exceptions,17
-plover_tile,hold_slack_ns,0.012089
+plover_tile,hold_slack_ns,0.005365
 plover_tile,max_delays_ns,0.943
 plover_tile,period_ns,0.943
-plover_tile,power_mw,231.677
-plover_tile,setup_slack_ns,0.027432
-plover_tile,synth_cells,19313
-plover_tile,timed_endpoints,47594
-plover_tile,wire_length_um,436942
+plover_tile,power_mw,244.574
+plover_tile,setup_slack_ns,0.020386
+plover_tile,synth_cells,18883
+plover_tile,timed_endpoints,47586
+plover_tile,wire_length_um,439018

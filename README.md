@@ -298,14 +298,16 @@ the other fields are loaded again before a valid item reaches them. Lane
 and raises `st_stall` in the middle of a layer would catch both, but the
 spine never does so.
 
-The tile's own draw (run wt_mut, and the same draw in CI before and after
-the weight register change) catches 28 of 30 mutants (93.3%) and 18 of 20 in control logic
-(90%). Its four survivors all lie in `u_cluster_3`. Each was read against the
-RTL, and a copy of the RTL with the mutant in `u_cluster_3` alone gave the
-same tile outputs in every cycle of the bench's twelve runs, of a sweep of 40
-core resets 0 to 39 cycles after a start, and, for survivor 26, of a sweep of
-100 release cycles of `out_axis_tready`, except where noted. The proofs are
-hand proofs; no formal tool was run on them.
+The tile's own draw on the RTL of commit 22ecf5b (CI) catches 28 of 30
+mutants (93.3%) and 17 of 20 in control logic (85%). Four of its five
+survivors lie in `u_cluster_3`, and a copy of the RTL with each of them in
+`u_cluster_3` alone gave the same tile outputs in every cycle of the bench's
+twelve runs, of a sweep of 40 core resets 0 to 39 cycles after a start, and,
+for survivor 26, of a sweep of 100 release cycles of `out_axis_tready`,
+except where noted. The fifth lies in the register crossing, and a copy of
+the RTL with it gave the same `ring_out_` words in every cycle of the
+bench's twelve runs. Each was read against the RTL. The proofs are hand
+proofs; no formal tool was run on them.
 
 | mutant | kind | verdict |
 |---|---|---|
@@ -313,6 +315,7 @@ hand proofs; no formal tool was run on them.
 | `plover_bank_controller.sv:79` `result_word[1]` inverted in `result_word == 2'd3` | all | not equivalent, not caught (listed miss) |
 | `plover_mac_array.sv:68` `early_valid` inverted | control | equivalent in the tile |
 | `plover_requantizer.sv:107` `byte_index[3:0] == 4'hf` inverted for `point_reg` | control | equivalent in the tile |
+| `plover_core_registers.sv:195` `access` inverted as the load condition of `cross_bad` | control | equivalent in the tile |
 
 `plover_mac_array.sv:69`. The accumulators then load during the cluster's
 reset and in the first cycle after it. `term_end` stays low, because the
@@ -330,6 +333,17 @@ it is accumulated.
 `plover_requantizer.sv:107`. `point_reg` takes each new point 15 cycles
 earlier within the same job. The bank controller reads it only in the cycle
 after a word's toggle, when both hold the job's point.
+
+`plover_core_registers.sv:195`. `cross_bad` then loads `unmapped` in every
+cycle but the access cycle, so it holds the earlier access's value for one
+`clk` cycle after `cross_ack` rises and the new one from then on, since
+`request_addr` loads only on a take, which waits for `cross_ack` to fall.
+The ring loads its answer at least two `ring_clk` periods after `cross_ack`
+rises, behind its synchronizer. Only a `clk` period longer than two
+`ring_clk` periods (8 ns) would let it load the old value, and then the round
+trip, at least three `clk` and two `ring_clk` periods (32 ns), is longer than
+the 5 `ring_clk` cycles (20 ns) that the node allows from the request to the
+answer, so the access is answered `CORE_RESET` without reading `cross_bad`.
 
 `plover_bank_controller.sv:79`. Cluster 3 reports each point after its
 second result word instead of its fourth. The top waits for all four
