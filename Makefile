@@ -526,9 +526,29 @@ $(TILE_ECO_CLOCK)/6_final.odb: $(TILE_ECO_CLOCK)/5_route.odb
 $(TILE_ECO_CLOCK_REPORTS)/6_final_func.rpt: $(TILE_ECO_CLOCK)/6_final.odb flow/plover_tile/report_stage.tcl
 	$(call tile_mode_reports,eco_clock,6_final)
 
+# Then, as the flow variant eco_cuts, route cuts that the deck's corner rule for V1 forbids next to a cut inside a
+# cell are routed again (flow/plover_tile/eco_cuts.tcl).
+TILE_ECO_CUTS = $(TILE_WORK)/results/asap7/plover_tile/eco_cuts
+TILE_ECO_CUTS_REPORTS = $(TILE_WORK)/reports/asap7/plover_tile/eco_cuts
+
+.PHONY: tile-eco-cuts
+tile-eco-cuts: $(TILE_ECO_CUTS)/6_final.odb $(TILE_ECO_CUTS)/6_final.gds
+
+$(TILE_ECO_CUTS)/5_route.odb: $(TILE_ECO_CLOCK)/6_final.odb flow/plover_tile/eco_cuts.tcl
+	mkdir -p $(TILE_ECO_CUTS) $(TILE_ECO_CUTS_REPORTS) $(TILE_WORK)/logs/asap7/plover_tile/eco_cuts
+	cp $(TILE_RESULTS)/scan_chains.txt $(TILE_ECO_CUTS)/scan_chains.txt
+	$(TILE_ORFS) FLOW_VARIANT=eco_cuts NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/plover_tile/eco_cuts.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE_DB=$(TILE_ECO_CLOCK)/5_route.odb ECO_ROUTE_SETTINGS=$(CURDIR)/flow/plover_tile/global_route.tcl
+
+$(TILE_ECO_CUTS)/6_final.odb: $(TILE_ECO_CUTS)/5_route.odb
+	$(TILE_ORFS) FLOW_VARIANT=eco_cuts do-finish
+
+$(TILE_ECO_CUTS_REPORTS)/6_final_func.rpt: $(TILE_ECO_CUTS)/6_final.odb flow/plover_tile/report_stage.tcl
+	$(call tile_mode_reports,eco_cuts,6_final)
+
 # one corner a session, since several loaded give every view the slow clock-to-output, the sessions side by side;
 # TILE_FINAL names the results folder of the flow variant that the views come from
-TILE_FINAL = $(TILE_ECO_CLOCK)
+TILE_FINAL = $(TILE_ECO_CUTS)
 $(TILE_VIEWS)/plover_tile.lef: $(TILE_FINAL)/6_final.odb $(TILE_FINAL)/6_final.gds flow/plover_tile/views.tcl
 	mkdir -p $(TILE_VIEWS)
 	pids=""; \

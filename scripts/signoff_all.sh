@@ -24,7 +24,7 @@ tile_threads=$(( cores - 5 ))
 cluster_out=$(realpath -m -s ${SIGNOFF_CLUSTER_OUT:-$build/signoff/plover_cluster})
 tile_out=$(realpath -m -s ${SIGNOFF_TILE_OUT:-$build/signoff/plover_tile})
 cluster_final=${CLUSTER_FINAL:-$PWD/$build/flow/plover_cluster/results/asap7/plover_cluster/eco6}
-tile_final=${TILE_FINAL:-$PWD/$build/flow/plover_tile/results/asap7/plover_tile/eco_clock}
+tile_final=${TILE_FINAL:-$PWD/$build/flow/plover_tile/results/asap7/plover_tile/eco_cuts}
 dry_run=0
 [ "${1:-}" = --dry-run ] && dry_run=1
 
@@ -100,6 +100,7 @@ tile_stages=(tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route t
 case $(basename $tile_final) in
   eco) tile_stages+=(tile-eco) ;;
   eco_clock) tile_stages+=(tile-eco tile-eco-clock) ;;
+  eco_cuts) tile_stages+=(tile-eco tile-eco-clock tile-eco-cuts) ;;
 esac
 tile_stages+=(tile-views tile-bumps)
 cluster_checks=(cluster-scan-shift cluster-vt cluster-check cluster-bist cluster-reports)
