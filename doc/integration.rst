@@ -8,18 +8,17 @@ manual gives what the chip needs to place, supply, clock, test and time the
 tile. The ports and registers themselves are defined in the interface
 manual, and the reasons behind the plan in the specification.
 
-The manual describes the layouts of release 1.0: the tile's layout t16 with
-its clock ECO (flow variant ``eco_clock``) and the cluster's sixth ECO round
-(flow variant ``eco6``). Their sign-off runs are t16s and s11, and the clean
-rebuild of the release gave the same figures in runs t16c and s14. Figures
+The manual describes the tile's layout t17 with its clock and cut ECOs
+(flow variant ``eco_cuts``) and the cluster's sixth ECO round (flow variant
+``eco6``). Their sign-off runs are t17c and s19. Figures
 from a layout or a sign-off run name the run, as listed in the table of
 runs. The layout tables are written by ``make integration-tables`` from the
-release databases and included here. Positions are in um from the tile's lower left corner.
+final databases and included here. Positions are in um from the tile's lower left corner.
 
 Outline
 -------
 
-The table gives the die and core of layout t16 (``eco_clock``) and the
+The table gives the die and core of layout t17 (``eco_cuts``) and the
 placement of its four clusters and of the weight and neighbor-list SRAMs.
 The outline follows the abstract of the cluster's round 6, so a change of
 the cluster's size moves every figure in it. The chip must keep its own
@@ -33,7 +32,7 @@ Pins
 ----
 
 All signal pins are on the west and south edges. The table gives them by
-edge, with their layers and positions in layout t16 (``eco_clock``). The
+edge, with their layers and positions in layout t17 (``eco_cuts``). The
 streams, the neighbor link, ``clk`` and ``rst_n`` are on the west edge level
 with the spine. On the south edge the ring, ``scan_clk`` and the chains of
 clusters 0 and 2 and chains 32 to 39 stand at the foot of the west column,
@@ -123,7 +122,7 @@ Insertion delay
 ^^^^^^^^^^^^^^^
 
 The table gives the mean arrival of the active edge at the tile's register
-clock pins, as sign-off run t16s reports it for the port skew check, where
+clock pins, as sign-off run t17c reports it for the port skew check, where
 every port register lies within its limit of that mean. The port budgets
 count from this mean. A cluster register is clocked
 later than its cluster's ``clk`` pin by the cluster's own figure, which the
@@ -142,24 +141,24 @@ cluster's hand-off Liberty views carry as their clock tree paths.
    * - ``clk``
      - 770 stream and neighbor-link port registers
      - func, mbist
-     - 491.6
-     - 362.8
-     - 288.6
-     - t16s
+     - 491.7
+     - 362.0
+     - 287.2
+     - t17c
    * - ``ring_clk``
      - 34 ring port registers
      - func, mbist
-     - 734.8
-     - 533.2
-     - 414.6
-     - t16s
+     - 738.9
+     - 536.8
+     - 417.9
+     - t17c
    * - ``scan_clk``
      - 815 port registers of both domains
      - shift, capture
-     - 627.0
-     - 466.4
-     - 373.8
-     - t16s
+     - 636.6
+     - 475.0
+     - 382.0
+     - t17c
    * - ``clk`` from the cluster's pin
      - cluster, earliest to latest
      - all
@@ -198,18 +197,19 @@ Supply
 The tile has one supply, VDD and VSS at 0.7 V nominal, and takes it only
 from bumps over its area. The chip provides the bumps and nothing else. The
 grid from M1 to M9 is the tile's own, and its M9 straps are the tile's supply
-pins. The table gives the VDD and VSS pins of the LEF abstract of layout t16
-(``eco_clock``).
+pins. The table gives the VDD and VSS pins of the LEF abstract of layout t17
+(``eco_cuts``).
 
 .. include:: layout_tables.rst
    :start-after: .. begin supply
    :end-before: .. end supply
 
-The grid and bumps of layout t16 are those of the flow's power grid and bump
+The grid and bumps of layout t17 are those of the flow's power grid and bump
 steps, given below with the setting that holds each where there is one. Its
-sign-off run t16s reads 1.586% of drop on VDD and 1.561% on VSS at the
-workload's power, against the tile's 1.8% share of the specification's limit,
-and t16c reads the same. The derivation of the grid and its trials on earlier
+sign-off run t17c reads 1.685% of drop on VDD and 1.657% on VSS at the
+workload's power over its busy window (244.6 mW), against the tile's 1.8%
+share of the specification's limit. The cluster's run s19 reads 0.528% and
+0.526% against its 0.6% share. The derivation of the grid and its trials on earlier
 layouts are in the record "Power grid trials".
 
 .. list-table:: Tile grid and bumps
@@ -278,7 +278,7 @@ north-south buses. The band period is the core width over
 tile's layout over the full core height. The bands are shifted so that both
 clusters' centre columns, where the tile's M7 supply pairs stand, lie in the
 middle of a free stretch. The tile's M7 straps and signal wires stay out of
-the bands. The table gives the bands of layout t16 (``eco_clock``). The chip
+the bands. The table gives the bands of layout t17 (``eco_cuts``). The chip
 must run its buses over the tile only in these bands.
 
 .. include:: layout_tables.rst
@@ -288,7 +288,7 @@ must run its buses over the tile only in these bands.
 The tile's LEF abstract contains the outline, the signal pins, the VDD and
 VSS pins and the obstructions, so a router reads the bands from the
 abstract itself. As ``make tile-lef-check`` reads it from the views of
-layout t16 (``eco_clock``), it holds:
+layout t17 (``eco_cuts``), it holds:
 
 .. list-table::
    :header-rows: 1
@@ -326,11 +326,10 @@ clock domain each, and the cluster's chains pass through its ``scan_in`` and
    :start-after: .. begin scan
    :end-before: .. end scan
 
-The table gives the chains of layout t16 (``eco_clock``), the clusters'
+The table gives the chains of layout t17 (``eco_cuts``), the clusters'
 chains being those of round 6, with the domain, length and ``scan_out``
 polarity of each. ``make tile-scan-shift`` traced and shifted every chain of
-this netlist with no error, on the netlist of sign-off run t16s and again in
-the release rebuild (t16c).
+this netlist with no error, on the netlist of sign-off run t17c.
 
 Every scan flop has only an inverted output, so the data inverts at each
 flop. A bit applied at ``scan_in`` before rising edge k of ``scan_clk``
@@ -396,7 +395,7 @@ manual.
 The selected engines run together, so the 2048-word neighbor-list SRAM sets
 the length of a run of all 19. The cluster's four bank SRAMs were done 2,562
 ``clk`` cycles after the start (s14), and the tile's 19 SRAMs within 20,615
-cycles (t16c), which is about 19.4 us at 943 ps. ``BIST_START`` is refused
+cycles (t17c), which is about 19.4 us at 943 ps. ``BIST_START`` is refused
 (``REFUSED`` in ``STATUS``) while a layer runs, a loader is armed, a BIST
 runs or the streamer holds unsent results, and when ``BIST_SELECT`` is 0.
 ``in_axis_tready`` and ``nbr_ready`` are low while BIST runs. BIST leaves
@@ -404,7 +403,9 @@ the tested memories at zero and clears their complete flags, so features,
 weights or the neighbor list must be loaded again before the next layer.
 
 The record "BIST on the final netlists" gives the results of this sequence
-on the netlists of the release rebuild (s14 and t16c), clean and with a
+on the netlists of the release rebuild (s14 and t16c), and the run
+record "Register crossing and power window, layout t17" on those of s19 and
+t17c, clean and with a
 stuck bit in one SRAM model. Every SRAM passes in the clean runs, and each
 stuck run flags the SRAM with the stuck bit and no other.
 
@@ -482,13 +483,11 @@ these SRAMs, not on the kit's and not on silicon.
 Sign-off state
 --------------
 
-Release 1.0.1 is commit 7f5b5b6, with the layouts of release 1.0 (commit
-9be0139). Both levels give SIGNOFF PASS in their whole sign-off runs, the
-cluster in run s11 and the tile in run t16s, and again in ``make signoff``
-on clean clones of both release commits (runs s14 and t16c for 1.0, s17 and
-t16e for 1.0.1), which rebuilt the same databases and passed every own
-check. ``signoff run --release`` passes on both levels, first on the
-original build (runs s12 and t16r) and again on the rebuild (runs s15 and
-t16cr). ``make signoff`` rebuilds both levels, runs both sign-off runs and
-every own check, and ends with a table of their verdicts. What stays open is
-given in the README, section "Closed and open".
+Both levels give SIGNOFF PASS on the layouts that this manual describes,
+the cluster in run s19 and the tile in run t17c, and every own check passes
+on them. ``make signoff`` rebuilt the cluster and the tile up to its clock
+ECO from a clean clone of commit 34e7d3a, and the cut ECO (commit d9a1b5f),
+the tile's views, its sign-off run and its own checks ran in that build
+folder after it. ``signoff run --release`` was not run on these layouts.
+The last release, 1.0.1 (commit 7f5b5b6), holds the tile's layout t16. What
+stays open is given in the README, section "Closed and open".

@@ -895,8 +895,9 @@ and IR results that rest on them are estimates too.
 Currents
 ^^^^^^^^
 
-At 0.7 V the workload's power (runs s2 and t5s) gives these currents on each
-rail.
+At 0.7 V the workload's power over its busy window, from the first start
+command to the last result beat (sign-off runs s19 and t17c), gives these currents
+on each rail.
 
 .. list-table::
    :header-rows: 1
@@ -905,14 +906,14 @@ rail.
      - power
      - current
    * - one cluster, its four SRAMs included
-     - 49.7 mW
-     - 71 mA
+     - 52.9 mW
+     - 75.6 mA
    * - spine and west column, three SRAMs included
-     - 32.8 mW
-     - 47 mA
+     - 32.9 mW
+     - 47.0 mA
    * - tile
-     - 231.6 mW
-     - 331 mA
+     - 244.6 mW
+     - 349.4 mA
 
 Sheet and via resistances are the kit's extraction settings, taken at each
 layer's minimum width: M1 1.27, M2 0.83, M5 0.46, M6 0.38 and M7 0.40 ohm a
@@ -944,7 +945,7 @@ Tile grid
 ^^^^^^^^^
 
 Sign-off's analysis draws each cluster's power at the middle of each of its
-M6 pin shapes, so each cluster's 71 mA a rail enters along its centre column.
+M6 pin shapes, so each cluster's 75.6 mA a rail enters along its centre column.
 The tile grid is built for that path.
 
 .. list-table::
@@ -979,13 +980,14 @@ by sizing at exactly 2 um. Via arrays are 6 x 6 cuts on V8, 24 x 9 on V7 and
 3 x 2 on V6, at the deck's spacing.
 
 The drop from a bump to a cluster's centre column adds up roughly as follows
-(hand estimates for VDD, 11.8 mA a bump on average): V8 under a pad, 0.3 mV;
-spreading in M9 and M8, about 1.27 ohm a square a rail, 3.5 mV; the line of
-71 mA along the centre column drawn in from the M8 straps on both sides,
-about 2 mV; V7, under 0.1 mV; M7 between the M8 crossings (6 um) and the M6
-pins (5.4 um), 2.4 mV; V6, 2.5 mA through each of 28 pins, shared by two VDD
-straps, 1.7 mV; and the 0.44 um of M6 from the strap to the pin's middle,
-1.5 mV. The sum, about 11 mV or 1.6%, is within the 1.8% share. The review of
+(hand estimates for VDD at the currents above, 12.5 mA a bump on average):
+V8 under a pad, 0.3 mV; spreading in M9 and M8, about 1.27 ohm a square a
+rail, 3.7 mV; the line of 75.6 mA along the centre column drawn in from the
+M8 straps on both sides, about 2.1 mV; V7, under 0.1 mV; M7 between the M8
+crossings (6 um) and the M6 pins (5.4 um), 2.6 mV; V6, 2.7 mA through each
+of 28 pins, shared by two VDD straps, 1.8 mV; and the 0.44 um of M6 from the
+strap to the pin's middle, 1.6 mV. The sum, about 12.2 mV or 1.7%, is within
+the 1.8% share. The review of
 this derivation (design review, row R15) solved the same grid with the bumps
 near a centre column carrying 24 to 30 mA each and read 2.1% at the cluster
 pins, so the margin rests on the sign-off engine's figure below, and the
@@ -1016,6 +1018,10 @@ grid reads 8.71% on VDD, the figure of sign-off run t5s.
    * - M7 straps 0.7 um, M8 and M9 straps 1.9 um
      - 1.58%
      - 1.56%
+
+At the currents above, the tile's sign-off run t17c reads 1.685% on VDD and
+1.657% on VSS on layout t17, and the cluster's run s19 reads 0.528% and
+0.526% on its sixth ECO round, so both levels keep within their shares.
 
 The grid costs the tile about 22% of the M7 tracks in each free stretch, and
 M8 and M9 entirely, which the floorplan gives to power alone.

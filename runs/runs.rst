@@ -738,18 +738,100 @@ figure here is an estimate until sign-off.
      - 0
      - pass
      - SIGNOFF PASS, 30 checks, all 118 figures as t16s, 2,130 s at 10 threads; every own check of ``make signoff`` passes
+   * - s18
+     - cluster
+     - 22ecf5b
+     - sign-off of round 6 with power over the busy window (build folder)
+     - +1.6
+     - 0
+     - FF +5.0
+     - 0
+     - pass
+     - SIGNOFF PASS, 29 checks, 52.9 mW, IR 0.528% VDD and 0.526% VSS, 1,428 s at 6 threads
+   * - t17
+     - tile
+     - 22ecf5b
+     - routed, before the ECO rounds
+     - -40.8
+     - not kept
+     - not kept
+     - 0
+     - 0 router violations
+     - 18,883 cells at synthesis; tree -31.0, global route -39.4 (shift hold -120.9)
+   * - t17
+     - tile
+     - 22ecf5b
+     - ECO rounds and clock ECO (``eco_clock``)
+     - +20.4
+     - 0
+     - SS +18.9, FF +11.9; shift SS +6.5, FF +2.7
+     - 0
+     - 0 router violations
+     - 309, 16 and 47 cells; 0 clock pins moved; 27,637 spine cells
+   * - t17s
+     - tile
+     - 22ecf5b
+     - sign-off of t17 (``eco_clock``)
+     - +20.4
+     - 0
+     - FF +5.4
+     - 0
+     - fail
+     - SIGNOFF FAIL, 29 passed, failed: drc; 244.6 mW over the busy window
+   * - s19
+     - cluster
+     - 34e7d3a
+     - sign-off in ``make signoff`` on a clean clone, round 6 rebuilt byte for byte
+     - +1.6
+     - 0
+     - FF +5.0
+     - 0
+     - pass
+     - SIGNOFF PASS, 29 checks, figures as s18, 1,496 s at 6 threads
+   * - t17b
+     - tile
+     - 34e7d3a
+     - ``--only drc`` on the base layout of the same rebuild (t17's databases byte for byte)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2 markers
+     - V1.S.2 at (169.56, 197.27) and (215.84, 181.27); 288 of 1,440 windows
+   * - t17
+     - tile
+     - d9a1b5f
+     - cut ECO (``eco_cuts``) on ``eco_clock``
+     - +20.3
+     - 0
+     - SS +18.9, FF +11.9; shift SS +6.5, FF +2.7
+     - 0
+     - 0 router violations
+     - 3 clock leaf nets routed again; 697 s at 14 threads
+   * - t17c
+     - tile
+     - d9a1b5f
+     - sign-off of t17 with its cut ECO (``eco_cuts``)
+     - +19.8
+     - 0
+     - FF +11.4, SS +18.2; shift FF +4.8
+     - 0
+     - pass
+     - SIGNOFF PASS, 30 checks, 244.6 mW, IR 1.685% VDD and 1.657% VSS, 0 DRC markers judged, 1,508 s at 10 threads; every own check passes
 
 Records: ``cluster_place.rst`` (c1 to c4), ``tile_place.rst`` (t1, t2),
 ``cluster_cts.rst`` (c5, c6), ``cluster_route.rst`` (c7 to c9, s1, s2),
 ``tile_route.rst`` (t3 to t5b, t4s, t5s), ``power_grid.rst`` (grid trials),
 ``closure.rst`` (c10, c11, s3, t6 and its sign-off), ``closure2.rst``
-(c12 to c14, s5 to s7, t7, t7s, t8), ``closure3.rst`` (c15 to t12s), ``closure4.rst`` (c17 to t13), ``closure5.rst`` (t14 to t14s2), ``closure6.rst`` (t15 to t16r) and ``release.rst`` (release 1.0: the clean ``make signoff`` with s13, s14, t16c, its release runs s15 and t16cr; t16m1, t16m; the trial for release 1.0.1 with s16 and t16d; release 1.0.1's clean ``make signoff`` with s17 and t16e). Run t3 was a first trial of the tile's
+(c12 to c14, s5 to s7, t7, t7s, t8), ``closure3.rst`` (c15 to t12s), ``closure4.rst`` (c17 to t13), ``closure5.rst`` (t14 to t14s2), ``closure6.rst`` (t15 to t16r) and ``release.rst`` (release 1.0: the clean ``make signoff`` with s13, s14, t16c, its release runs s15 and t16cr; t16m1, t16m; the trial for release 1.0.1 with s16 and t16d; release 1.0.1's clean ``make signoff`` with s17 and t16e) and ``crossing.rst`` (t17, t17s, s18, s19, t17b, t17c). Run t3 was a first trial of the tile's
 tree; its miss came from the same two causes that t4 shows.
 The layout pictures are ``plover_cluster_place.png`` (c2),
 ``plover_tile_place.png`` (t1), ``plover_cluster_route.png`` (c17, ECO round 6) and
-``plover_tile_route.png`` (t16 with its clock ECO). ``make ir-maps`` drew the IR maps
-``plover_cluster_ir_VDD.png`` and ``plover_cluster_ir_VSS.png`` from s11
-(worst 0.481% and 0.482% of 0.7 V, red at the 0.6% share) and
-``plover_tile_ir_VDD.png`` and ``plover_tile_ir_VSS.png`` from t16s
-(worst 1.586% and 1.561%, red at the 1.8% share), at the workload's power.
-The tile's drop is highest beside the weight SRAMs at the spine's centre.
+``plover_tile_route.png`` (t17 with its cut ECO). ``make ir-maps`` drew the IR maps
+``plover_cluster_ir_VDD.png`` and ``plover_cluster_ir_VSS.png`` from s19
+(worst 0.528% and 0.526% of 0.7 V, red at the 0.6% share) and
+``plover_tile_ir_VDD.png`` and ``plover_tile_ir_VSS.png`` from t17c
+(worst 1.685% and 1.657%, red at the 1.8% share), at the workload's power
+over its busy window. In the spine the tile's drop is highest beside the
+weight SRAMs at its centre, and its worst points are the clusters' own
+pin points, where sign-off draws each cluster's current.

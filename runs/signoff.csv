@@ -24,11 +24,11 @@ plover_tile,core_area_um2,140789
 plover_tile,die_area_um2,142417
 plover_tile,excepted_endpoints,360
 plover_tile,exceptions,17
-plover_tile,hold_slack_ns,0.005365
+plover_tile,hold_slack_ns,0.004837
 plover_tile,max_delays_ns,0.943
 plover_tile,period_ns,0.943
 plover_tile,power_mw,244.574
-plover_tile,setup_slack_ns,0.020386
+plover_tile,setup_slack_ns,0.019787
 plover_tile,synth_cells,18883
 plover_tile,timed_endpoints,47586
 plover_tile,wire_length_um,439018

@@ -9,58 +9,58 @@ feature bank of four 256x128 SRAMs, run in lockstep around a spine that holds
 the weight SRAMs, the neighbor list, the gather crossbar, the streams and the
 register ring. It is built in ASAP7 for 943 ps (1.06 GHz).
 
-![Routed tile (run t16 with its clock ECO): four clusters around the spine, weight SRAMs at its centre, neighbor list in the west column, the chip's reserved M7 bands in dark red, and the test wires down the channel and the west column](runs/plover_tile_route.png)
+![Routed tile (layout t17 with its cut ECO): four clusters around the spine, weight SRAMs at its centre, neighbor list in the west column, the chip's reserved M7 bands in dark red, and the test wires down the channel and the west column](runs/plover_tile_route.png)
 
-Release 1.0.1 is commit 7f5b5b6, and both levels are signed off on it. From
-a clean clone of it, one uninterrupted `make signoff` rebuilt both levels to
-GDS, the ECO rounds and hand-off views included, in 5 h 6 min, and gave
-**SIGNOFF PASS** in the cluster's run s17 (29 checks) and the tile's run
-t16e (30 checks), with every own check passing: flat timing across the
-hierarchy, scan shift through every chain, memory BIST through the ring,
-the four-state reset check, the SLVT share, the floorplan rules, the tile's
-written LEF abstract and the integration manual's generated layout tables.
-The run record "Release 1.0.1" (`runs/release.rst`) gives the steps, the
-verdicts and the comparison with release 1.0.
+Both levels give SIGNOFF PASS on the layouts of commit d9a1b5f. The cluster's layout is its
+sixth ECO round (flow variant `eco6`), as in release 1.0.1, and its sign-off
+run s19 gives **SIGNOFF PASS** (29 checks). The tile's layout is t17,
+built from synthesis after the register crossing's mend (commit 22ecf5b),
+with its ECO rounds, its clock ECO and a last cut ECO (flow variant
+`eco_cuts`). Its sign-off run t17c gives **SIGNOFF PASS** (30 checks), and
+every own check passes on it: flat timing across the hierarchy, scan shift
+through every chain, memory BIST through the ring, the four-state reset
+check, the SLVT share, the floorplan rules, the tile's written LEF abstract
+and the integration manual's generated layout tables. Both runs take power
+and IR drop over the workload's busy window, from the first start command
+to the last result beat. The record "Register crossing and power window,
+layout t17" (`runs/crossing.rst`) gives the cause, the runs and the figures
+before and after.
 
-The released layouts are the cluster's sixth ECO round (flow variant `eco6`)
-and the tile's layout t16 with its clock ECO (flow variant `eco_clock`).
-Release 1.0.1 rebuilt every database of release 1.0 byte for byte, and every
-figure of s17 and t16e but the bench's wall time equals that of the sign-off
-runs s11 and t16s on the same layouts, which the table below cites. The runs
-with the release bars on these layouts are s12 and t16r (build folder) and
-s15 and t16cr (clean rebuild of release 1.0). The commits after 7f5b5b6
-change only this README and the run records.
+The databases were built by `make signoff SIGNOFF_THREADS=15` on a clean
+clone of commit 34e7d3a, which rebuilt the cluster's netlists of release
+1.0.1 byte for byte and t17 up to its clock ECO. The deck found two V1
+corner-spacing markers on that layout (runs t17s and t17b), so the cut ECO
+was added at commit d9a1b5f and run in that build folder with the tile's
+sign-off run and own checks after it. The commits after d9a1b5f change only
+documents, run records, the figures in `runs/signoff.csv` and the source
+line of the generated layout tables. `make signoff` has
+not yet run from a clean clone of a commit with the cut ECO. Release 1.0.1
+(commit 7f5b5b6) is the last release, with the tile's layout t16; the run
+record "Releases" (`runs/release.rst`) describes it.
 
-Since release 1.0 (commit 9be0139), release 1.0.1 adds the check of the
-tile's written LEF abstract and the integration manual's generated layout
-tables to `make signoff`, describes the released layouts in the integration
-manual, and shortens `make signoff` from about 8 h 45 min in two
-invocations to 5 h 6 min in one: stage reports run beside the flow,
-intermediate layouts get neither the flow's metrics nor GDS, the ECO rounds
-take 14 threads, and the views, flat timing and BIST run their sessions side
-by side. The RTL was
-frozen at commit f4031cc, and the weight registers changed after it at
-commit 573c1d4. Figures come from the scripts of the commits that first
+The RTL was frozen at commit f4031cc. The weight registers changed after it
+at commit 573c1d4, and the register crossing's answer and request registers
+at commit 22ecf5b. Figures come from the scripts of the commits that first
 record them in the run records.
 
 ## Targets
 
 Figures name their run in [runs/runs.rst](runs/runs.rst) and the run
-records (`runs/closure.rst` to `runs/closure6.rst`).
+records (`runs/closure.rst` to `runs/closure6.rst`, `runs/crossing.rst`).
 SRAM timing and the SRAMs' IR currents rest on the kit's typical-only
 abstract model and are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | cluster +1.6 ps in func and mbist, +1,375.5 ps in shift and capture (s11, s14, ECO round 6); tile +27.4 ps in func and mbist, +873.8 ps in shift and capture, met at SS, TT and FF (t16s, t16c); flat timing +5.8 ps between registers (t16c with s14) | met at each level and flat |
-| hold at SS and FF | slack >= 0 | cluster +14.1 ps at SS, +5.0 ps at FF, every mode (s11, s14); tile +18.1 ps at SS, +12.1 ps at FF, every mode (t16s, t16c); flat timing between registers +16.0 ps at SS and +5.0 ps at FF in every mode (t16c with s14) | met at each level and flat |
-| static IR drop at 1.25x peak power | <= 3% per rail (0.6% cluster, 1.8% tile at 1x) | cluster 0.481% VDD, 0.482% VSS (s11, s14, at the tile's landing points); tile 1.586% VDD, 1.561% VSS (t16s, t16c, at the bumps) | met at both levels |
-| SLVT share | <= 35% of cells | cluster 11.5% of 56,566 (round 6), spine 4.6% of 27,652 (t16 with its clock ECO) (`make cluster-vt tile-vt`) | met |
+| setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | cluster +1.6 ps in func and mbist, +1,375.5 ps in shift and capture (s19, ECO round 6); tile +19.8 ps in func and mbist, +892.2 ps in shift and capture, met at SS, TT and FF (t17c); flat timing +5.8 ps between registers (t17c with s19) | met at each level and flat |
+| hold at SS and FF | slack >= 0 | cluster +14.1 ps at SS, +5.0 ps at FF, every mode (s19); tile +18.2 ps at SS and +11.4 ps at FF in func and mbist, +11.0 ps and +4.8 ps in shift and capture (t17c); flat timing between registers +16.0 ps at SS and +5.0 ps at FF in every mode (t17c with s19) | met at each level and flat |
+| static IR drop at 1.25x peak power | <= 3% per rail (0.6% cluster, 1.8% tile at 1x) | over the workload's busy window: cluster 0.528% VDD, 0.526% VSS (s19, at the tile's landing points); tile 1.685% VDD, 1.657% VSS (t17c, at the bumps) | met at both levels |
+| SLVT share | <= 35% of cells | cluster 11.5% of 56,566 (round 6), spine 3.6% of 27,637 (t17 with its cut ECO) (`make cluster-vt tile-vt`) | met |
 | cluster utilization at RTL freeze | 54% | 54.0% (12,467.7 um² of cells and SRAMs on 23,090 um² of core at the freeze netlist) | met, outline derived in the specification |
-| channels between clusters | <= 12 um | 9.996 um (`make tile-check`, t16) | met |
-| gather latency, no bank conflict | <= 9 cycles | 7 (goal in t16s, t16c) | met |
-| workload, 16 points a cluster | <= 35,200 cycles | 34,934 (goal in t16s, t16c) | met |
-| cells | cluster 56,000, tile 30,000 | cluster 52,443 at synthesis, 56,566 routed (round 6); spine 27,652 routed (t16 with its clock ECO) | within limits |
+| channels between clusters | <= 12 um | 9.996 um (`make tile-check`, t17) | met |
+| gather latency, no bank conflict | <= 9 cycles | 7 (goal in t17c) | met |
+| workload, 16 points a cluster | <= 35,200 cycles | 34,934 (goal in t17c) | met |
+| cells | cluster 56,000, tile 30,000 | cluster 52,443 at synthesis, 56,566 routed (round 6); spine 18,883 at synthesis, 27,637 routed (t17 with its cut ECO) | within limits |
 
 ## Using it
 
@@ -77,11 +77,11 @@ for `make ir-maps` only), Python 3 with docutils, and `rumur` for `make model`.
 | `make signoff` | from a clean checkout, both levels to GDS (cluster, its ECO when chosen, its views and landings, then the tile), `signoff run` on each level and every own check below, with a table of verdicts (the cluster's sign-off run, own checks and stage reports run beside the tile flow, the tile's own checks and stage reports beside its sign-off run); fails when any step does not pass. `SIGNOFF_THREADS` is the number of cores it may use (default 15), and `SIGNOFF_ARGS=--dry-run` lists the steps |
 | `make cluster-place cluster-cts cluster-grt cluster-route cluster-finish` | the cluster's databases from synthesis to the finished layout, six threads |
 | `make cluster-reports tile-reports` | timing, clock, scan and routing reports of every stage of the base and of the final layout, the tile's four modes side by side |
-| `make cluster-eco`, `make cluster-eco2` to `cluster-eco6`, `make tile-eco` | the routed ECO (`flow/lib/eco.tcl`) as flow variants: the cluster's rounds, each on the round before (rounds 4 to 6 on round 3; round 6 is the cluster's final layout), and the tile's capture-mode and shift-mode hold rounds followed by its functional round; `make tile-eco-clock` then moves register clock pins still over the clock slew limit to a neighbouring leaf (the tile's final layout, flow variant `eco_clock`) |
+| `make cluster-eco`, `make cluster-eco2` to `cluster-eco6`, `make tile-eco` | the routed ECO (`flow/lib/eco.tcl`) as flow variants: the cluster's rounds, each on the round before (rounds 4 to 6 on round 3; round 6 is the cluster's final layout), and the tile's capture-mode and shift-mode hold rounds followed by its functional round; `make tile-eco-clock` then moves register clock pins still over the clock slew limit to a neighbouring leaf (flow variant `eco_clock`), and `make tile-eco-cuts` routes again the nets whose V1 cuts sit diagonally within 23 nm of a cut inside a cell (the tile's final layout, flow variant `eco_cuts`) |
 | `make tile-place tile-cts tile-grt tile-route tile-finish` | the tile's databases on the cluster's hand-off views, eight threads; only the final layouts (`CLUSTER_FINAL`, `TILE_FINAL`) get GDS and the flow's own metrics |
 | `make views` | hand-off views of both levels from the final databases (`CLUSTER_FINAL`, `TILE_FINAL`): GDS, LEF, Liberty at the slow, typical and fast corners each in its own session, netlist, SPEF and the SDC of each mode as read on the layout |
 | `make cluster-landings`, `make tile-bumps` | the feed points that the sign-off configurations include |
-| `signoff run signoff/plover_cluster.toml`, then `signoff/plover_tile.toml` | sign-off of each level (`-D variant=eco6` for the cluster's final layout, `-D variant=eco_clock` for the tile's) |
+| `signoff run signoff/plover_cluster.toml`, then `signoff/plover_tile.toml` | sign-off of each level (`-D variant=eco6` for the cluster's final layout, `-D variant=eco_cuts` for the tile's) |
 | `make flat-timing` | flat timing of the tile with each cluster copy's netlist and parasitics, every mode and corner, every register clocked, stall legs against their budgets |
 | `make cluster-vt tile-vt`, `make cluster-check tile-check`, `make cluster-scan-shift tile-scan-shift`, `make xcheck-netlist` | SLVT share, floorplan rules with their bad cases, scan shift through every chain, four-state reset check |
 | `make cluster-bist tile-bist` | memory BIST on the final netlists, started and read through the ring, with stuck-bit runs |
@@ -113,31 +113,28 @@ with the cluster outline derived at that netlist; the bench's runs passing
 under `signoff` at both levels, with coverage and mutants in CI; the Murphi
 models; constraints for all four modes at both levels; scan stitched by
 location (8 chains a cluster, 7 in the top's core domain, one in the ring
-domain) and shifted through every chain of the netlists of layout t16 and
-cluster round 6; memory BIST on those netlists through the ring, all
-19 SRAMs passing and every stuck bit found (`runs/bist.rst`); the cluster's
-sign-off (SIGNOFF PASS, runs s10 and s11); the tile's sign-off (SIGNOFF PASS,
-run t16s); flat timing on t16 with round 6; the four-state reset check; flat
-timing that clocks every register in every mode; `make views`; the
-integration manual (`doc/integration.rst`); `make signoff` from a clean
-clone of release 1.0 (commit 9be0139, runs s14, t16c, in two invocations)
-and of release 1.0.1 (commit 7f5b5b6, runs s17, t16e, in one uninterrupted
-invocation of 5 h 6 min), every step passing; the integration manual's layout
-tables, generated from the released databases, and the check of the tile's
-written LEF abstract, both passing in that run.
+domain) and shifted through every chain of the final netlists; memory BIST
+on those netlists through the ring, all 19 SRAMs passing and every stuck bit
+found (`runs/bist.rst`); the register crossing's answer and request
+registers, which no reset of either side changes while the other side
+samples them, with the bench's reset sweep across a read; sign-off power and
+IR drop over the workload's busy window; the cluster's sign-off (SIGNOFF
+PASS, run s19); the tile's sign-off on layout t17 (SIGNOFF PASS, run t17c);
+flat timing on t17 with round 6; the four-state reset check; `make views`;
+the integration manual (`doc/integration.rst`) and its generated layout
+tables; releases 1.0 (commit 9be0139) and 1.0.1 (commit 7f5b5b6), each
+rebuilt by `make signoff` from a clean clone.
 
-Power grids. On the released layouts the tile reads 1.586% of drop on VDD
-and 1.561% on VSS against its 1.8% share (t16s, and the same in t16c), and
-the cluster 0.481% and 0.482% against its 0.6% share, fed at the tile's
-landing points (s11, and the same in s14). Both grids were derived from the
-current in the specification and judged by trials on placed and routed
-databases before routing (`runs/power_grid.rst`), and the derivation was
-reviewed (design review rows R15 to R17). The cluster's M5 pairs are 2.7 um
-apart. The tile's M8 and M9 carry 1.9 um pairs every 6 um, M7 pairs stand
-on the clusters' centre columns, and the bumps alternate in rows and
-columns. As history, the earlier tile layouts read 1.58% and 1.55% (t6s),
-1.76% and 1.74% (t7s), 1.58% and 1.55% (t12s) and 1.59% and 1.56% (t14s),
-and the cluster's run s3 read 0.48% on either rail.
+Power grids. Over the workload's busy window the tile reads 1.685% of drop on VDD and 1.657% on VSS
+against its 1.8% share (t17c), and the cluster 0.528% on VDD and 0.526% on
+VSS against its 0.6% share, fed at the tile's landing points (s19). Taken
+over the whole workload run, as before, they read 1.586% and 1.561% (t16s)
+and 0.481% and 0.482% (s11). Both grids were derived from the current in
+the specification and judged by trials on placed and routed databases
+before routing (`runs/power_grid.rst`), and the derivation was reviewed
+(design review rows R15 to R17). The cluster's M5 pairs are 2.7 um apart.
+The tile's M8 and M9 carry 1.9 um pairs every 6 um, M7 pairs stand on the
+clusters' centre columns, and the bumps alternate in rows and columns.
 
 South-edge test pins. The test controls and the chains of the east clusters
 enter at the foot of the channel, and the ring, `scan_clk` and the chains of
@@ -151,7 +148,7 @@ every run of the bench drives random `scan_in` and fails if `scan_en` rises.
 A copy of the bench that pulses `scan_en` fails, and so does a copy of the
 RTL that feeds `scan_in[0]` into a multiplier register.
 
-Four-state check. `make xcheck-netlist` passes on the final netlists of t16
+Four-state check. `make xcheck-netlist` passes on the final netlists of t17
 and cluster round 6. It leaves `scan_out` out, since outside shift mode that port shows
 the last flop of each chain, and it names the port and counts its unknown
 samples in its log. Every other output is known.
@@ -160,18 +157,22 @@ Flat timing. In the test modes the flat session reached only 5,366 register
 clock pins, because the kit's ICG passes no rising edge in OpenSTA once its
 SE is held at 1. The script now holds `scan_en` at the scan flops and leaves
 the gates' SE free, and fails unless every register is clocked: 29,340 of
-29,340 in every mode and corner on the t16 and round 6 netlists, where every
-mode passes (setup +5.8 ps and hold +16.0 ps at SS, hold +5.0 ps at FF in
-func). The stall path's whole slack binds (68.3 ps at SS there); the enable
-leg (373.6 ps against its 283 ps share) is reported, not failed, as the
-specification states. The flow's
+29,340 in every mode and corner on the netlists of t17 with its cut ECO
+and round 6, where every mode passes (setup +5.8 ps and hold +16.0 ps at
+SS, hold +5.0 ps at FF in func). The stall path's whole slack binds (86.8 ps
+at SS there); the enable leg (372.9 ps against its 283 ps share) is
+reported, not failed, as the specification states. The flow's
 shift-mode hold repair uses the same hold on `scan_en`. Flat timing judges
 the paths between registers, the clusters' included, and reports the port
 paths without judging them: their budgets count from a reference register
 at the mean clock arrival, which in the flattened design comes from the
 clusters' 22,000 flops, while the tile's sign-off and its hand-off
-constraints take it from the tile's own registers. On t16 the worst such
-path reads +1.3 ps of hold in func at SS (`in_axis_tdest`).
+constraints take it from the tile's own registers. On t17 the worst such
+path, `out_axis_tready` to the result streamer's `buffer_count[0]`, reads
+-13.0 ps of hold in func at SS and -27.6 ps in capture at SS, where the
+tile's sign-off reads +18.2 ps and +11.0 ps. The two differ in their
+reference register, as above. The difference was not traced further, and
+it is listed under Open.
 
 Cluster closure. The routed ECO (`flow/lib/eco.tcl`) ran in rounds, each
 on an earlier round's routed database and its own extraction, which reads
@@ -203,25 +204,48 @@ gate is hung again on its nearest leaf after it is sized and moved, flops
 are taken off the nets that drive leaf buffers, and a leaf with more than
 30 fF of clock pins is halved, which took the tree's skew at SS from 199.8 ps
 to 85.7 ps. A last clock ECO moved three flops whose routed leaf left them at
-64.7 ps to neighbouring leaves. Its whole sign-off run t16s gives SIGNOFF PASS
-(`runs/closure6.rst`). On its final netlist and the cluster's round 6, the
-tile's scan shift, its memory BIST and the SLVT and floorplan checks pass.
+64.7 ps to neighbouring leaves. Its whole sign-off run t16s gave SIGNOFF PASS
+(`runs/closure6.rst`). Layout t17 is the same flow on the mended register
+crossing, from synthesis. Its ECO rounds closed a 41.9 ps setup miss on the
+result streamer's buffer, and its clock ECO moved no pin. Its sign-off run
+t17s failed only DRC, with two V1 corner-spacing markers (V1.S.2) where the
+router's pin access put a clock leaf's cut 18 and 21 nm from the corner of a
+cut inside an ICGx*DC clock gate. The router's rules hold no such corner
+rule. The cut ECO (`flow/plover_tile/eco_cuts.tcl`) finds every route cut
+that comes diagonally closer than 23 nm to a cut inside a cell, three on
+t17, and routes their nets again with a blockage over the old cut. Its
+sign-off run t17c gives SIGNOFF PASS (`runs/crossing.rst`).
 
 CI (`.ci/run`) takes the cluster through global placement and legalizes it
 without resizing for the floorplan check. On clean clones with an empty
 HOME it passed in 695 s at commit f973382, beside the tile's detailed route,
 in 520 s at commit 1d7c74a, in 535 s at commit cf89e36, in 557 s at commit c1474c4, in 684 s at
 commit 5f0d410 (after the weight register change), in 735 s at commit 7e6dbe9, in 537 s at
-commit 214eb0a, in 909 s at commit d38933c (beside the tile's ECO), in 919 s at commit 4aac681, in 646 s at commit 9be0139 (beside the clean rebuild), in 668 s at commit d4483ba, which records the release, in 616 s at commit 94a6a71, after the LEF check, the layout tables and the shortened `make signoff`, and in 574 s at commit 7f5b5b6, the release 1.0.1 commit, at the lowest priority beside the first 15 minutes of its `make signoff`, and in 634 s at commit f789c3d, which records that run.
+commit 214eb0a, in 909 s at commit d38933c (beside the tile's ECO), in 919 s at commit 4aac681, in 646 s at commit 9be0139 (beside the clean rebuild), in 668 s at commit d4483ba, which records the release, in 616 s at commit 94a6a71, after the LEF check, the layout tables and the shortened `make signoff`, and in 574 s at commit 7f5b5b6, the release 1.0.1 commit, at the lowest priority beside the first 15 minutes of its `make signoff`, in 634 s at commit f789c3d, which records that run, and in 927 s at commit d9a1b5f, the cut ECO, at the lowest priority beside the tile's sign-off run t17c.
 
 Open. `signoff/pending` holds no row. Still open or not done:
+
+- `make signoff` has not run from a clean clone of a commit with the cut
+  ECO. The clean run of commit 34e7d3a built every database up to the
+  clock ECO, and the cut ECO, the tile's views, its sign-off run t17c and
+  its own checks ran after it in that build folder.
+- The sign-off deck draws 288 of the tile's 1,440 windows. The cut ECO
+  finds and mends the V1 corner cases next to cells' own cuts on the whole
+  tile, but other rules were judged only in the drawn windows, and no other
+  draw (`--seed`) was run.
+- Flat timing reads the port path from `out_axis_tready` to the result
+  streamer's `buffer_count[0]` at -13.0 ps of hold in func and -27.6 ps in
+  capture at SS, against +18.2 ps and +11.0 ps in the tile's sign-off.
+  The two take their reference register from different sets of flops, and
+  the difference was not traced further. The port budgets are the
+  sign-off's, so flat timing reports this path and does not judge it.
 
 - The tile's surviving mutant `plover_bank_controller.sv:79` changes only
   when a point's beats and the end of a layer come, by one cycle, which the
   interface manual leaves free (see below).
 - The grid review's row R15 predicted 2.1% at the tile's cluster pins; the
-  sign-off engine reads 1.55% to 1.76% on the layouts so far, so the margin
-  rests on its model.
+  sign-off engine reads 1.55% to 1.76% on the layouts so far (1.685% on
+  t17 over the busy window), so the margin rests on its model.
 - The SDC sets no slew limit on clock paths, so the clock-path slew script
   that such a limit calls for is not written. Clock-pin slew is judged by
   the sign-off run's `clocks` check.
