@@ -45,7 +45,7 @@ against ``clk``, with the reset held 17 to 30 ns. Every answer must be
 ``CORE_RESET`` with data zero or ``OK`` with 0x0EC1.
 
 ``signoff run signoff/plover_tile.toml --only bench`` in a clone of commit
-34e7d3a with ``rtl/`` of release 1.0.1 (commit f789c3d)::
+34e7d3a with ``rtl/`` of release 1.0.1 (commit 7f5b5b6)::
 
    FAIL  bench        16 of 17 items passed, 36 s
            fail run/test=core_reset: BENCH FAIL, after: ERROR at 3290.849 ns: ID read with rst_n falling 13.0 ns after its first word: OK with data 0000
@@ -59,7 +59,8 @@ Layout t17
 
 Layout t17 is the tile built from synthesis with the scripts of release
 1.0.1 on the mended RTL, at the threads of ``make signoff``, ending with
-the tile's ECO rounds and its clock ECO (flow variant ``eco_clock``). The
+the tile's ECO rounds and its clock ECO (flow variant ``eco_clock``), and
+then the cut ECO described under Sign-off (``eco_cuts``). The
 cluster's databases are those of release 1.0.1: its synthesized and ECO
 round netlists rebuilt byte for byte (round 6 f079beef5b2c).
 
@@ -158,7 +159,7 @@ with the lockstep arrays gated off.
      - 1.8%
    * - tile, t17
      - busy window
-     - t17c
+     - t17s, t17c
      - 244.6 mW
      - 1.685%
      - 1.657%
@@ -166,8 +167,11 @@ with the lockstep arrays gated off.
 
 The cluster's worst drop is 3.69 mV on VDD at the clock gate
 ``u_weight_entry.g_group[2].u_gate.u_icg`` and 3.68 mV on VSS at
-``hold6280``, against 4.2 mV. The tile's worst drop is 11.8 mV on VDD at ``u_cluster_3``'s pin point and 11.6 mV on VSS at ``u_cluster_2``'s, against 12.6 mV. Both levels stay within their
-shares, so neither grid was changed. The IR maps are drawn again from s19
+``hold6280``, against 4.2 mV. The tile's worst drop is 11.8 mV on VDD at
+``u_cluster_3``'s pin point and 11.6 mV on VSS at ``u_cluster_2``'s,
+against 12.6 mV. The tile's busy-window figures compare with t16's
+whole-run figures, since t17 was not judged over the whole run. Both levels
+stay within their shares, so neither grid was changed. The IR maps are drawn again from s19
 and t17c (``make ir-maps``).
 
 Sign-off
